@@ -111,6 +111,65 @@ def remove_reset(arguments):
     sys.exit(f"no register found behind {arguments.port}")
 
 
+# ENTRY REGISTER AHEAD OF GROUP B
+def entry_successor(chains, entry):
+    """Name of the register that follows the entry register in its chain."""
+    found = False
+    with open(chains) as handle:
+        for line in handle:
+            words = line.split()
+            if len(words) >= 3 and words[1] in ("flop", "latch"):
+                if found:
+                    if words[1] != "flop":
+                        sys.exit(f"{entry} is followed by a latch")
+                    return netlist_instance_name(words[2])
+                found = words[2] == entry
+    sys.exit(f"{entry} not followed by a register in {chains}")
+
+
+def bypass_entry(arguments):
+    text = open(arguments.netlist).read()
+    instances = read_instances(text)
+    if arguments.entry not in instances:
+        sys.exit(f"{arguments.entry} not in the netlist")
+    successor = entry_successor(arguments.chains, arguments.entry)
+    if successor not in instances:
+        sys.exit(f"{successor} not in the netlist")
+    source = instances[arguments.entry][1]["SCD"]
+    text = replace_pin(text, instances, successor, "SCD", source)
+    open(arguments.output, "w").write(text)
+    print(f"{successor} takes its scan data from {source}, ahead of {arguments.entry}")
+
+
+def drop_entry(arguments):
+    """The chain definition without the entry register: the group B register
+    after it then follows the last group A register directly."""
+    output = []
+    header = None       # index of the current chain's header line in output
+    shift = 0           # positions to take off in the current chain
+    for line in open(arguments.chains).read().splitlines(keepends=True):
+        words = line.split()
+        if words and words[0] == "chain":
+            header = len(output)
+            shift = 0
+            output.append(line)
+        elif len(words) >= 3 and words[1] == "flop" and words[2] == arguments.entry:
+            fields = output[header].split()
+            fields[4] = str(int(fields[4]) - 1)
+            output[header] = " ".join(fields) + "\n"
+            shift = 1
+        elif shift and len(words) >= 3 and words[1] in ("flop", "latch"):
+            output.append(f"  {int(words[0]) - shift} " + " ".join(words[1:]) + "\n")
+        else:
+            output.append(line)
+    if not any(line.split()[:1] == ["chain"] for line in output) or \
+            sum(1 for line in output if f" {arguments.entry} " in line) or \
+            len(output) == len(open(arguments.chains).read().splitlines()):
+        sys.exit(f"{arguments.entry} not dropped from {arguments.chains}")
+    open(arguments.output, "w").write("".join(output))
+    print(f"{arguments.entry} dropped from its chain")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Faulty copies of a netlist or a scan chain definition.")
     commands = parser.add_subparsers(dest="command", required=True)
@@ -135,6 +194,20 @@ def main():
     reset.add_argument("output")
     reset.add_argument("--port", default="adc_cnv")
     reset.set_defaults(run=remove_reset)
+
+    bypass = commands.add_parser("bypass-entry",
+                                 help="feed the register after an entry register from the entry's scan data source")
+    bypass.add_argument("netlist")
+    bypass.add_argument("chains")
+    bypass.add_argument("output")
+    bypass.add_argument("--entry", default="scan_entry_0")
+    bypass.set_defaults(run=bypass_entry)
+
+    drop = commands.add_parser("drop-entry", help="drop an entry register from the chain definition")
+    drop.add_argument("chains")
+    drop.add_argument("output")
+    drop.add_argument("--entry", default="scan_entry_0")
+    drop.set_defaults(run=drop_entry)
 
     arguments = parser.parse_args()
     arguments.run(arguments)

@@ -62,6 +62,7 @@ class Lfsr:
 CHAIN_LINE = re.compile(r"^chain (\d+) (scan_in_(\d+)) (scan_out_(\d+)) (\d+)$")
 FLOP_LINE = re.compile(r"^  (\d+) flop (\S+) ([AB]) (a|b|adc|spi)$")
 LATCH_LINE = re.compile(r"^  (\d+) latch (\S+) ([AB])$")
+ENTRY_REGISTER = re.compile(r"^scan_entry_\d+$")
 
 
 def read_chains(path):
@@ -109,8 +110,9 @@ def netlist_name(name):
 # edge. A latch on group A's clock is open from the falling to the rising
 # edge, one on group B's clock from the rising to the falling edge. At an
 # edge, registers and closing latches keep what was there before the edge.
-# Values are labels: each scan_in bit has its own, and UNKNOWN stands for
-# anything captured or left from before the first shift.
+# Values are labels: each scan_in bit has its own (0 and up), each register's
+# captured bit has its own (below UNKNOWN), and UNKNOWN stands for anything
+# left from before the first shift.
 class ChainModel:
     def __init__(self, chains):
         self.chain_count = len(chains)
@@ -136,6 +138,14 @@ class ChainModel:
         self.latches_b = [int(i) for i in numpy.nonzero((kind == "latch") & (group == "B"))[0]]
         self.value = numpy.full(self.size, UNKNOWN, dtype=numpy.int64)
         self.scan_in = numpy.full(self.chain_count, UNKNOWN, dtype=numpy.int64)
+        self.captures = 0
+
+    def capture_label(self, rows):
+        return -2 - (self.captures * self.size + rows)
+
+    def capture_of(self, label):
+        """Capture number and element row of a captured bit's label."""
+        return divmod(-2 - int(label), self.size)
 
     def sources(self, value):
         source = value[numpy.where(self.from_input, 0, self.predecessor)]
@@ -149,13 +159,15 @@ class ChainModel:
 
     def rising_edge(self, shift):
         source = self.sources(self.value)
-        self.value[self.flops_a] = source[self.flops_a] if shift else UNKNOWN
+        self.value[self.flops_a] = source[self.flops_a] if shift else self.capture_label(self.flops_a)
         self.propagate(self.latches_b)
 
     def falling_edge(self, shift):
         source = self.sources(self.value)
-        self.value[self.flops_b] = source[self.flops_b] if shift else UNKNOWN
+        self.value[self.flops_b] = source[self.flops_b] if shift else self.capture_label(self.flops_b)
         self.propagate(self.latches_a)
+        if not shift:
+            self.captures += 1
 
     def set_inputs(self, labels):
         self.scan_in[:] = labels
@@ -184,11 +196,20 @@ def build_sequence(chains, patterns, captures, length, seeds):
     return numpy.array(enable, dtype=numpy.int8), numpy.concatenate(bits), checks
 
 
-def simulate(model, enable, bits, checks, flop_rows):
+def simulate(model, enable, bits, checks, flop_rows, sorted_index, entry_rows, names, load_length):
+    """Expected scan outputs, register contents after each load, and the
+    register whose captured bit each scan output shows.
+
+    Fails where a load cannot set every register to a bit of its own, or
+    where a register's captured bit never reaches a scan output."""
     cycles, chain_count = bits.shape
     expected_value = numpy.zeros((cycles, chain_count), dtype=numpy.int8)
     expected_known = numpy.zeros((cycles, chain_count), dtype=numpy.int8)
+    source = numpy.full((cycles, chain_count), -1, dtype=numpy.int64)
+    snapshots = []
     contents = []
+    observed = set()
+    faults = []
     check_set = set(checks)
     for cycle in range(cycles):
         # Group B's enable is the register that samples scan_en at the rising
@@ -197,16 +218,45 @@ def simulate(model, enable, bits, checks, flop_rows):
         model.rising_edge(shift)
         model.set_inputs(numpy.arange(chain_count) + cycle * chain_count)
         model.falling_edge(shift)
+        if not shift:
+            snapshots.append(cycle)
         labels = model.value[model.last]
         known = labels >= 0
         expected_known[cycle] = known
         expected_value[cycle] = numpy.where(known, bits.reshape(-1)[numpy.maximum(labels, 0)], 0)
+        for chain, label in enumerate(labels):
+            if label < UNKNOWN:
+                capture, row = model.capture_of(label)
+                if capture == model.captures - 1 and row in sorted_index:
+                    source[cycle, chain] = sorted_index[row]
+                    observed.add((capture, row))
         if cycle in check_set:
             flop_labels = model.value[flop_rows]
             flop_known = flop_labels >= 0
             flop_value = numpy.where(flop_known, bits.reshape(-1)[numpy.maximum(flop_labels, 0)], 0)
             contents.append((flop_value, flop_known))
-    return expected_value, expected_known, contents
+            # Every register must hold a bit of its own from this load's
+            # cycles. An entry register ahead of group B holds a copy of the
+            # next register's bit by design, and is outside the function.
+            first_label = (cycle - load_length + 1) * chain_count
+            functional = numpy.array([row not in entry_rows for row in flop_rows])
+            loaded = flop_labels[functional]
+            loaded_rows = flop_rows[functional]
+            for position in numpy.nonzero(loaded < first_label)[0][:10]:
+                faults.append(f"load ending in cycle {cycle}: {names[loaded_rows[position]]} holds no bit of this load")
+            unique, counts = numpy.unique(loaded, return_counts=True)
+            for label in unique[counts > 1][:10]:
+                sharing = [names[row] for row in loaded_rows[loaded == label]]
+                faults.append(f"load ending in cycle {cycle}: {', '.join(sharing)} hold the same scan_in bit")
+    # Every register's captured bit must leave the chip, but for the entry
+    # registers ahead of group B, which are outside the function.
+    for capture in range(model.captures):
+        lost = [row for row in flop_rows if row not in entry_rows and (capture, row) not in observed]
+        for row in lost[:10]:
+            faults.append(f"capture {capture}: the captured bit of {names[row]} never reaches a scan output")
+        if len(lost) > 10:
+            faults.append(f"capture {capture}: {len(lost)} captured bits never reach a scan output")
+    return expected_value, expected_known, contents, source, snapshots, faults
 
 
 # OUTPUT
@@ -218,7 +268,7 @@ def pack(values, order):
 
 
 def write_run(folder, chains, enable, bits, expected_value, expected_known, checks, contents, flop_order,
-              flop_names, patterns, captures, activity_from):
+              flop_names, patterns, captures, activity_from, source, snapshots):
     os.makedirs(folder, exist_ok=True)
     width = max(chain["scan_in"] for chain in chains) + 1
     by_port = {chain["scan_in"]: position for position, chain in enumerate(chains)}
@@ -249,16 +299,30 @@ def write_run(folder, chains, enable, bits, expected_value, expected_known, chec
     with open(os.path.join(folder, "flops.txt"), "w") as handle:
         for position in flop_order:
             handle.write(f"{flop_names[position]}\n")
+    # Per cycle and scan output, one plus the sorted index of the register
+    # whose captured bit the output shows, or 0.
+    with open(os.path.join(folder, "source.mem"), "w") as handle:
+        for cycle in range(len(enable)):
+            word = 0
+            for port, position in out_port.items():
+                word |= int(source[cycle, position] + 1) << (16 * port)
+            handle.write(f"{word:032x}\n")
+    with open(os.path.join(folder, "snapshots.mem"), "w") as handle:
+        for cycle in snapshots:
+            handle.write(f"{cycle:08x}\n")
     checked = int(expected_known.sum())
+    captured_checked = int((source >= 0).sum())
     with open(os.path.join(folder, "run.txt"), "w") as handle:
         handle.write(f"cycles {len(enable)}\n")
         handle.write(f"checks {len(checks)}\n")
         handle.write(f"patterns {patterns}\n")
         handle.write(f"captures {captures}\n")
         handle.write(f"outputs_checked {checked}\n")
+        handle.write(f"snapshots {len(snapshots)}\n")
+        handle.write(f"captured_checked {captured_checked}\n")
         if activity_from is not None:
             handle.write(f"activity_from {activity_from}\n")
-    return checked
+    return checked, captured_checked
 
 
 def write_flops(folder, names):
@@ -305,6 +369,11 @@ def main():
     flop_rows = numpy.array(flop_rows)
     row_of_name = {name: index for index, name in enumerate(flop_row_names)}
     flop_order = [row_of_name[name] for name in flop_names]
+    sorted_position = {name: index for index, name in enumerate(flop_names)}
+    sorted_index = {int(flop_rows[row_of_name[name]]): sorted_position[name] for name in flop_names}
+    element_names = [netlist_name(element["name"]) for chain in chains for element in chain["elements"]]
+    # The entry registers ahead of group B lose their own captured bit by design.
+    entry_rows = {row for row, name in enumerate(element_names) if ENTRY_REGISTER.match(name)}
 
     # A load is long enough to fill the longest chain from scan_in to scan_out.
     probe = ChainModel(chains)
@@ -322,6 +391,7 @@ def main():
 
     seeds = [arguments.seed * (index + 1) + 0x1357 * index for index in range(len(chains))]
     summary = []
+    faults = []
     # The activity run records one load in steady state, with every chain
     # already full of pseudo-random data.
     runs = (("shift", arguments.patterns, 0, None),
@@ -330,13 +400,21 @@ def main():
     for run, patterns, captures, activity_from in runs:
         enable, bits, checks = build_sequence(chains, patterns, captures, length, seeds)
         model = ChainModel(chains)
-        expected_value, expected_known, contents = simulate(model, enable, bits, checks, flop_rows)
-        checked = write_run(os.path.join(arguments.output, run), chains, enable, bits, expected_value,
-                            expected_known, checks, contents, flop_order, flop_row_names, patterns, captures,
-                            activity_from)
+        expected_value, expected_known, contents, source, snapshots, run_faults = simulate(
+            model, enable, bits, checks, flop_rows, sorted_index, entry_rows, element_names, length)
+        faults.extend(f"{run} run, {fault}" for fault in run_faults)
+        checked, captured_checked = write_run(
+            os.path.join(arguments.output, run), chains, enable, bits, expected_value, expected_known, checks,
+            contents, flop_order, flop_row_names, patterns, captures, activity_from, source, snapshots)
         summary.append(f"{run}: {patterns} patterns, {captures} captures, {len(enable)} cycles, "
-                       f"{checked} scan_out bits checked")
+                       f"{checked} scan_out bits checked against the patterns, "
+                       f"{captured_checked} against captured bits")
         seeds = [generator_seed + 7 for generator_seed in seeds]
+
+    if faults:
+        for fault in faults[:40]:
+            print("CHAIN FAULT " + fault, file=sys.stderr)
+        sys.exit(f"{len(faults)} chain faults: a load cannot set every register, or a captured bit is lost")
 
     for chain, cycles in zip(chains, latency):
         print(f"chain {chain['index']}: {chain['registers']} registers, scan_in to scan_out {cycles} cycles")

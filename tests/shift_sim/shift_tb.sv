@@ -7,6 +7,7 @@ module shift_tb;
   localparam real SAMPLE_BEFORE_EDGE_NS = 0.5;
   localparam int MAX_CYCLES = 65536;
   localparam int MAX_CHECKS = 64;
+  localparam int MAX_SNAPSHOTS = 64;
 
   // PINS
   logic       clk_core = 1'b0;
@@ -38,6 +39,9 @@ module shift_tb;
   logic [31:0]      check_cycle [MAX_CHECKS];
   logic [FLOPS-1:0] content_value [MAX_CHECKS];
   logic [FLOPS-1:0] content_known [MAX_CHECKS];
+  logic [127:0]     source [MAX_CYCLES];       // per scan output: 1 + register index, or 0
+  logic [31:0]      snapshot_cycle [MAX_SNAPSHOTS];
+  logic [FLOPS-1:0] captured;                  // register contents after the last capture
 
   string data;
   string flop_name [FLOPS];
@@ -50,6 +54,8 @@ module shift_tb;
   int    patterns;
   int    captures;
   int    outputs_checked;
+  int    snapshots;
+  int    captured_checked;
   int    activity_from;
   int    report_limit = 20;
 
@@ -67,6 +73,8 @@ module shift_tb;
     patterns = -1;
     captures = -1;
     outputs_checked = -1;
+    snapshots = -1;
+    captured_checked = -1;
     activity_from = -1;
     while ($fscanf(file, "%s %d\n", key, count) == 2) begin
       case (key)
@@ -75,6 +83,8 @@ module shift_tb;
         "patterns": patterns = count;
         "captures": captures = count;
         "outputs_checked": outputs_checked = count;
+        "snapshots": snapshots = count;
+        "captured_checked": captured_checked = count;
         "activity_from": activity_from = count;
         default: $fatal(1, "unknown entry %s in run.txt", key);
       endcase
@@ -91,11 +101,16 @@ module shift_tb;
     end
     $fclose(file);
     if (cycles <= 0 || cycles > MAX_CYCLES || checks < 0 || checks > MAX_CHECKS || patterns <= 0
-        || captures < 0 || outputs_checked <= 0) begin
+        || captures < 0 || outputs_checked <= 0 || snapshots != captures || captured_checked < 0
+        || snapshots > MAX_SNAPSHOTS) begin
       $fatal(1, "run.txt incomplete or out of range");
     end
     $readmemh({data, "/stimulus.mem"}, stimulus, 0, cycles - 1);
     $readmemh({data, "/expected.mem"}, expected, 0, cycles - 1);
+    $readmemh({data, "/source.mem"}, source, 0, cycles - 1);
+    if (snapshots > 0) begin
+      $readmemh({data, "/snapshots.mem"}, snapshot_cycle, 0, snapshots - 1);
+    end
     if (checks > 0) begin
       $readmemh({data, "/checks.mem"}, check_cycle, 0, checks - 1);
       $readmemh({data, "/content_value.mem"}, content_value, 0, checks - 1);
@@ -109,15 +124,31 @@ module shift_tb;
   int scan_out_unknown = 0;
   int content_errors = 0;
   int content_compared = 0;
+  int captured_errors = 0;
+  int captured_compared = 0;
   int next_check = 0;
+  int next_snapshot = 0;
 
+  // A scan output that shows a captured bit must equal what that register
+  // held after the capture.
   task automatic compare_scan_out(input int cycle);
     logic [7:0] known;
     logic [7:0] value;
+    int         register;
     known = expected[cycle][15:8];
     value = expected[cycle][7:0];
     for (int port = 0; port < 8; port++) begin
-      if (known[port]) begin
+      register = int'(source[cycle][16 * port +: 16]);
+      if (register > 0) begin
+        captured_compared++;
+        if (scan_out[port] !== captured[register - 1]) begin
+          captured_errors++;
+          if (captured_errors <= report_limit) begin
+            $display("MISMATCH cycle %0d scan_out[%0d] = %b, captured %s = %b", cycle, port, scan_out[port],
+                     flop_name[register - 1], captured[register - 1]);
+          end
+        end
+      end else if (known[port]) begin
         scan_out_compared++;
         if (scan_out[port] !== value[port]) begin
           scan_out_errors++;
@@ -168,6 +199,10 @@ module shift_tb;
       #(PERIOD_NS / 2.0 - INPUT_DELAY_NS);
       clk_core = 1'b0;
       #(PERIOD_NS / 2.0 - SAMPLE_BEFORE_EDGE_NS);
+      if (next_snapshot < snapshots && snapshot_cycle[next_snapshot] == cycle) begin
+        captured = flop_q;
+        next_snapshot++;
+      end
       compare_scan_out(cycle);
       if (next_check < checks && check_cycle[next_check] == cycle) begin
         compare_contents(next_check);
@@ -183,11 +218,15 @@ module shift_tb;
              scan_out_compared, scan_out_errors, scan_out_unknown);
     $display("chain contents: %0d loads, %0d register values compared, %0d mismatches", next_check,
              content_compared, content_errors);
-    if (scan_out_compared != outputs_checked || next_check != checks) begin
-      $fatal(1, "SHIFT FAIL: compared %0d scan_out bits and %0d loads, the run lists %0d and %0d",
-             scan_out_compared, next_check, outputs_checked, checks);
+    $display("captured bits: %0d captures, %0d scan_out bits compared with the registers, %0d mismatches",
+             next_snapshot, captured_compared, captured_errors);
+    if (scan_out_compared != outputs_checked || next_check != checks || captured_compared != captured_checked
+        || next_snapshot != snapshots) begin
+      $fatal(1, "SHIFT FAIL: compared %0d scan_out bits, %0d loads, %0d captured bits and %0d captures, the run lists %0d, %0d, %0d and %0d",
+             scan_out_compared, next_check, captured_compared, next_snapshot, outputs_checked, checks,
+             captured_checked, snapshots);
     end
-    if (scan_out_errors != 0 || content_errors != 0) begin
+    if (scan_out_errors != 0 || content_errors != 0 || captured_errors != 0) begin
       $fatal(1, "SHIFT FAIL");
     end
     $display("SHIFT PASS");
