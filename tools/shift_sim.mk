@@ -68,7 +68,7 @@ $(DFT_DIR)/shift_sim.log: $(DFT_DIR)/shift.f $(SHIFT_DATA)/flops.svh
 	    $$([ $$run = activity ] && echo +activity=$(DFT_DIR)/shift_activity.vcd) \
 	    > $(DFT_DIR)/$${run}_run.log 2>&1; \
 	  echo "$$run run, exit $$?"; \
-	  grep -E "^(shift clock|scan_out|chain contents|SHIFT)" $(DFT_DIR)/$${run}_run.log; \
+	  grep -E "^(shift clock|scan_out|chain contents|captured bits|SHIFT)" $(DFT_DIR)/$${run}_run.log; \
 	done > $@.new
 	@cat $@.new
 	test $$(grep -c "^SHIFT PASS" $@.new) -eq 3 || { rm -f $(DFT_DIR)/shift_activity.vcd; exit 1; }
@@ -76,10 +76,15 @@ $(DFT_DIR)/shift_sim.log: $(DFT_DIR)/shift.f $(SHIFT_DATA)/flops.svh
 
 # BAD INPUTS
 # Two registers of chain 3 swap places in the definition, and one scan data
-# input of chain 2 is tied low in the netlist. Each run passes only if the
-# simulation exits 1 and names the fault.
+# input of chain 2 is tied low in the netlist. Then chain 0 loses its entry
+# register ahead of group B: in the definition, where the pattern generator
+# must find a register pair that shares every load bit and a captured bit
+# that never leaves the chip, and in the netlist, where the capture run must
+# see scan_out[0] differ from the captured bits. Each run passes only if the
+# simulation or the generator exits 1 and names the fault.
 SHIFT_BAD := $(DFT_DIR)/bad_input
 SHIFT_CUT_CHAIN := 2
+SHIFT_ENTRY := scan_entry_0
 
 shift-sim-bad-input: $(DFT_DIR)/shift.f $(SHIFT_CHAINS) scripts/netlist_edit.py scripts/shift_patterns.py
 	@mkdir -p $(SHIFT_BAD)
@@ -97,8 +102,22 @@ shift-sim-bad-input: $(DFT_DIR)/shift.f $(SHIFT_CHAINS) scripts/netlist_edit.py 
 	if $(POPPY_SHIFT) -f $(SHIFT_BAD)/cut.f +data=$(SHIFT_DATA)/shift +report_limit=100000 \
 	  > $(SHIFT_BAD)/cut_run.log 2>&1; then echo "shift simulation passed a cut chain"; exit 1; fi
 	grep -q "^MISMATCH cycle .* scan_out\[$(SHIFT_CUT_CHAIN)\]" $(SHIFT_BAD)/cut_run.log
-	@grep -h -E "^(scan_out|chain contents|FATAL)" $(SHIFT_BAD)/swap_run.log $(SHIFT_BAD)/cut_run.log
-	@echo "shift simulation failed on both bad inputs, as it must"
+	python3 scripts/netlist_edit.py drop-entry $(SHIFT_CHAINS) $(SHIFT_BAD)/entry_dropped.txt --entry $(SHIFT_ENTRY)
+	if python3 scripts/shift_patterns.py $(SHIFT_BAD)/entry_dropped.txt $(SHIFT_BAD)/entry_data \
+	  > $(SHIFT_BAD)/entry_patterns.log 2>&1; then echo "pattern generator passed a chain without its entry register"; exit 1; fi
+	grep -q "hold the same scan_in bit" $(SHIFT_BAD)/entry_patterns.log
+	grep -q "never reaches a scan output" $(SHIFT_BAD)/entry_patterns.log
+	python3 scripts/netlist_edit.py bypass-entry $(SHIFT_NETLIST) $(SHIFT_CHAINS) $(SHIFT_BAD)/entry_netlist.v \
+	  --entry $(SHIFT_ENTRY)
+	sed 's#^$(SHIFT_NETLIST)$$#$(SHIFT_BAD)/entry_netlist.v#' $< > $(SHIFT_BAD)/entry.f
+	grep -q -x "$(SHIFT_BAD)/entry_netlist.v" $(SHIFT_BAD)/entry.f
+	if $(POPPY_SHIFT) -f $(SHIFT_BAD)/entry.f +data=$(SHIFT_DATA)/capture +report_limit=100000 \
+	  > $(SHIFT_BAD)/entry_run.log 2>&1; then echo "shift simulation passed a bypassed entry register"; exit 1; fi
+	grep -q "^MISMATCH cycle .* scan_out\[0\] = ., captured " $(SHIFT_BAD)/entry_run.log
+	@grep -h -E "^(scan_out|chain contents|captured bits|FATAL)" $(SHIFT_BAD)/swap_run.log $(SHIFT_BAD)/cut_run.log \
+	  $(SHIFT_BAD)/entry_run.log
+	@grep -m 4 "CHAIN FAULT" $(SHIFT_BAD)/entry_patterns.log
+	@echo "shift simulation and pattern generator failed on all four bad inputs, as they must"
 
 # SAIF FROM VERILATOR
 # Two-state, and about five minutes to build: the same runs, with the
