@@ -73,7 +73,9 @@
       "+test=overrun",
       "+test=workload",
       "+test=fullscale",
-      "+test=meeting"
+      "+test=meeting",
+      "+test=doppler",
+      "+test=hostwrite"
     ]
   },
   "spec": "doc/plan.rst",

@@ -21,6 +21,9 @@ OP_WAIT_STATUS = 0x06
 OP_FIGURE = 0x07
 OP_WAIT = 0x08
 OP_STOP_ADC = 0x09
+OP_PROBE_WRITE = 0x0A
+OP_PROBE_READ = 0x0B
+OP_PROBE_VERDICT = 0x0C
 OP_END = 0xFF
 
 # A write issued at the start of ADC frame F is requested about 4.85 us later,
@@ -574,8 +577,272 @@ def fullscale_case():
     return script, frames, chip
 
 
+# SCENES WITHOUT CODE DRIFT
+class SteadyCodeScene(m.Scene):
+    """A scene whose code delay stays put while the carrier has its Doppler,
+    so a run isolates the carrier phase from the code loop."""
+
+    def delay_at(self, transponder, n):
+        return self.delay[transponder] + 0.0 * n
+
+
+def saturate_pair(entry, y_i, y_q):
+    return m.pack(m.saturate(m.high_word(entry) + y_q, 32), m.saturate(m.low_word(entry) + y_i, 32))
+
+
+def state_at(script, frames, nco, frame):
+    """Model state after every frame before frame."""
+    return run_model(script, frames[:frame], nco)
+
+
+# DOPPLER CASE
+# One transponder whose carrier turns 0.07 of a turn per chip, on the stored
+# frequency, integrated over ten chips with the loop gains at zero. The per-chip
+# step of the history keeps the ten chip sums in phase; rotated all by one
+# angle they would spread over 0.7 of a turn. The loop update at the end adds
+# its correction alone, here zero, so the phase is phase0 + 10 freq.
+DOPPLER_COUNT = 10
+DOPPLER_TURN_PER_CHIP = 0.07
+DOPPLER_CHANNELS = (0, 5)
+
+
+def doppler_case():
+    scene = SteadyCodeScene(31, noise=200.0)
+    t = 0
+    scene.amplitude[t] = 2400.0
+    scene.doppler_hz[t] = DOPPLER_TURN_PER_CHIP * m.SAMPLE_RATE / m.CHIP_SAMPLES
+    scene.carrier_phase[t] = 1.1
+    scene.array_phase[t] = 0.6
+    scene.delay[t] = 37 - 50 + 0.2 + m.CHIP_SAMPLES * 123
+    phase = scene.prompt_phase(t)
+    phases = {c: phase for c in range(m.ELEMENTS)}
+    registers = dict(WORKLOAD_REGISTERS)
+    registers.update({m.INT_COUNT: DOPPLER_COUNT, m.KP: 0, m.KI: 0, m.DLL_THRESH: 0x7FFFFFFF})
+    enable_issue = quiet_frame(phases, 200)
+    first_frame = m.first_completion(phase, enable_issue + LANDING)
+    first = {c: first_frame for c in phases}
+    chips = {c: scene.chip_at_completion(t, first_frame) for c in phases}
+    rng = np.random.default_rng(31)
+    loop, filters = initial_state(scene, [t], phases, chips, first, rng, errors=False)
+    freq = scene.frequency_step(t)
+    assert freq == int(round(DOPPLER_TURN_PER_CHIP * 2 ** 32))
+
+    script = Script()
+    script.setup_write(m.NCO_STEP, scene.nco_step(), "NCO_STEP")
+    write_registers(script, registers)
+    write_codes(script, scene, [t])
+    for c in sorted(phases):
+        script.setup_write(m.CODE_PHASE_WINDOW + c, (chips[c] << 16) | phases[c], "code phase channel %d" % c)
+    script.setup_entries(loop, state_address, "loop state entry")
+    script.setup_entries(filters, state_address, "filter state entry")
+    script.setup_write(m.STATUS, 0x1E, "clear STATUS except results_ready")
+    script.setup = [item for item in script.setup if item[0] != m.NCO_STEP]
+
+    middle = first_frame + 3 * m.CHIP_SAMPLES + 20            # after the fourth chip
+    after_loop = first_frame + (DOPPLER_COUNT - 1) * m.CHIP_SAMPLES + 20
+    off_issue = quiet_frame(phases, after_loop + 110)
+    frames_total = off_issue + 60
+    frames = scene.frames(frames_total, [t])
+    nco = scene.nco_step()
+    script.add(OP_START_ADC, 0, 0, frames_total, "ADC frames in adc.hex")
+    timed(script, enable_issue, m.TRACK_EN, 1, "TRACK_EN")
+    script.events.append((off_issue + LANDING, m.TRACK_EN, 0))
+    chip = run_model(script, frames, nco)
+    check_events(chip, script)
+    m.check_schedule(chip, [])
+
+    # THE MODEL'S OWN CASE
+    # Coherent integration: the ten rotated prompt sums of each channel add
+    # to at least 0.9 of the sum of their magnitudes; rotated all by the
+    # first chip's angle they add to under 0.5 of it.
+    for c in DOPPLER_CHANNELS:
+        jobs = [job for job in chip.jobs if job["channel"] == c][:DOPPLER_COUNT]
+        assert [job["count"] for job in jobs] == list(range(DOPPLER_COUNT)), "integration does not start at count 0"
+        assert jobs[-1]["loop"] and not any(job["loop"] for job in jobs[:-1])
+        stepped = [job["rotated"][m.PROMPT] for job in jobs]
+        angle0 = (loop[4 * c] & m.MASK32) >> 24
+        fixed = [m.rotate(*job["sums"][m.PROMPT], angle0) for job in jobs]
+        scale = sum(abs(complex(*y)) for y in stepped)
+        coherent = abs(sum(complex(*y) for y in stepped)) / scale
+        spread = abs(sum(complex(*y) for y in fixed)) / scale
+        if coherent < 0.9 or spread > 0.5:
+            raise ValueError("doppler case: channel %d adds %.2f coherently and %.2f at one angle" % (c, coherent, spread))
+        print("doppler: channel %d prompt adds to %.3f of its chip magnitudes with the per-chip step, %.3f without"
+              % (c, coherent, spread))
+
+    # TIMELINE
+    mid_state = state_at(script, frames, nco, middle)
+    script.add(OP_WAIT, middle, note="four chips integrated")
+    for c in DOPPLER_CHANNELS:
+        word0 = mid_state.state[4 * c]
+        assert word0 & m.MASK32 == (loop[4 * c] + 4 * freq) & m.MASK32
+        script.read64(state_address(4 * c), word0, "channel %d loop word 0 after 4 chips: phase0 + 4 freq" % c)
+        script.read64(state_address(4 * c + 1), mid_state.state[4 * c + 1], "channel %d loop word 1 after 4 chips" % c)
+    end_state = state_at(script, frames, nco, after_loop)
+    script.add(OP_WAIT, after_loop, note="integration and loop update done")
+    for c in DOPPLER_CHANNELS:
+        word0 = end_state.state[4 * c]
+        expected_phase = (loop[4 * c] + DOPPLER_COUNT * freq) & m.MASK32
+        if word0 & m.MASK32 != expected_phase or word0 >> 32 != freq:
+            raise ValueError("doppler case: channel %d phase %08x, expected phase0 + %d freq = %08x"
+                             % (c, word0 & m.MASK32, DOPPLER_COUNT, expected_phase))
+        script.read64(state_address(4 * c), word0, "channel %d loop word 0 after the update: phase0 + 10 freq" % c)
+        for tap in (m.EARLY, m.PROMPT, m.LATE):
+            script.read64(history_address(c, tap), end_state.read_history(c, tap),
+                          "channel %d tap %d over %d chips" % (c, tap, DOPPLER_COUNT))
+    script.add(OP_WRITE, off_issue, m.TRACK_EN, 0, "TRACK_EN off")
+    final_checks(script, chip, off_issue)
+    for c in DOPPLER_CHANNELS:
+        for word in range(3):
+            script.read64(state_address(4 * c + word), chip.state[4 * c + word], "channel %d loop word %d" % (c, word))
+    script.add(OP_END)
+    return script, frames, chip
+
+
+# HOST WRITE CASE
+# Part one: back-to-back host writes of a channel's loop words 0 and 1 (a
+# count of 1,000 against an integration count of 2,047, so no loop update is
+# near) and of its transponder's filter words 0 and 1, each read back at once.
+# Part two: host writes of one history entry swept in steps shorter than a
+# core cycle across the history job that accumulates it. Each read-back must
+# show the write wholly before the accumulation (written value plus the chip
+# sum) or wholly after it (written value), never the old value plus the sum.
+HOSTWRITE_TRANSPONDERS = [1, 4, 7, 10]
+HOSTWRITE_PHASES = [20, 70, 120, 170]
+HOSTWRITE_ELEMENT = 3
+HOSTWRITE_FIRST_CHIP = 3
+# Sweep of the low-word write's issue time after the start of ADC frame n - 10,
+# where n completes the target's chip. A coarse sweep (11.0 to 14.9 us in steps
+# of 100 ns) on the RTL saw the outcome turn from before the job to after it
+# between 13.8 and 13.9 us; this sweep steps by 8 ns, under one core cycle,
+# from 13.75 us to past the job's end. The bench's verdict fails if the turn
+# moves out of the sweep.
+PROBE_FIRST_NS = 13750
+PROBE_STEP_NS = 8
+PROBE_COUNT = 48
+PROBE_SPAN_NS = int((2 * m.TAPS + 8) * 8.51) + 1
+
+
+def hostwrite_case():
+    scene = SteadyCodeScene(41, noise=300.0)
+    transponders = HOSTWRITE_TRANSPONDERS
+    rng = np.random.default_rng(41)
+    for t, phase in zip(transponders, HOSTWRITE_PHASES):
+        scene.amplitude[t] = rng.uniform(1500, 2500)
+        scene.doppler_hz[t] = rng.uniform(-10, 10)
+        scene.carrier_phase[t] = rng.uniform(0, 2 * np.pi)
+        scene.array_phase[t] = rng.uniform(-np.pi, np.pi)
+        scene.delay[t] = phase - 50 + rng.uniform(-0.3, 0.3) + m.CHIP_SAMPLES * int(rng.integers(0, m.CODE_LENGTH))
+    phases = {}
+    for t in transponders:
+        for e in range(m.ELEMENTS):
+            phases[m.ELEMENTS * t + e] = scene.prompt_phase(t)
+    assert sorted(set(phases.values())) == HOSTWRITE_PHASES
+    registers = dict(WORKLOAD_REGISTERS)
+    registers[m.INT_COUNT] = 2047
+    enable_issue = quiet_frame(phases, 200)
+    first = {c: m.first_completion(phases[c], enable_issue + LANDING) for c in phases}
+    chips = {c: scene.chip_at_completion(c // m.ELEMENTS, first[c]) for c in phases}
+    loop, filters = initial_state(scene, transponders, phases, chips, first, rng, errors=False)
+
+    script = Script()
+    script.setup_write(m.NCO_STEP, scene.nco_step(), "NCO_STEP")
+    write_registers(script, registers)
+    write_codes(script, scene, transponders)
+    for c in sorted(phases):
+        script.setup_write(m.CODE_PHASE_WINDOW + c, (chips[c] << 16) | phases[c], "code phase channel %d" % c)
+    script.setup_entries(loop, state_address, "loop state entry")
+    script.setup_entries(filters, state_address, "filter state entry")
+    script.setup_write(m.STATUS, 0x1E, "clear STATUS except results_ready")
+    script.setup = [item for item in script.setup if item[0] != m.NCO_STEP]
+    nco = scene.nco_step()
+    mask = sum(1 << t for t in transponders)
+
+    # PART ONE: writes in the quiet time after the target's second chip
+    ta = transponders[0]
+    ca = m.ELEMENTS * ta + 5
+    write_frame = first[ca] + m.CHIP_SAMPLES + 20
+    entries = [
+        (state_address(4 * ca), m.pack(0x0123_4567, 0x7654_3210), "channel %d loop word 0" % ca),
+        (state_address(4 * ca + 1), m.pack(0, 1000), "channel %d loop word 1, count 1000" % ca),
+        (state_address(m.FILTER_BASE + 8 * ta), m.pack(0x0000_0123, 0x0031_0000), "transponder %d filter word 0" % ta),
+        (state_address(m.FILTER_BASE + 8 * ta + 1), m.pack(0x1234_5678, 0x1200_0000), "transponder %d filter word 1" % ta),
+    ]
+    script.events.append((enable_issue + LANDING, m.TRACK_EN, mask))
+    # Each write takes about five frames; the model lands the whole group at
+    # the first landing, and the guard below keeps every job of the channel
+    # and its transponder's Kalman update away from all of them.
+    for address, value, _ in entries:
+        script.events.append((write_frame + LANDING, address + 1, value >> 32))
+        script.events.append((write_frame + LANDING, address, value & m.MASK32))
+
+    # PART TWO: probe targets, four a chip
+    frames_total = first[ca] + (HOSTWRITE_FIRST_CHIP + PROBE_COUNT // len(transponders) + 1) * m.CHIP_SAMPLES + 120
+    frames = scene.frames(frames_total, transponders)
+    chip = run_model(script, frames, nco)
+    jobs = {(job["channel"], job["frame"]): job for job in chip.jobs}
+    probes = []
+    for index in range(PROBE_COUNT):
+        t = transponders[index % len(transponders)]
+        c = m.ELEMENTS * t + HOSTWRITE_ELEMENT
+        n = first[c] + (HOSTWRITE_FIRST_CHIP + index // len(transponders)) * m.CHIP_SAMPLES
+        job = jobs[(c, n)]
+        if job["count"] == 0:
+            raise ValueError("probe %d meets an integration start" % index)
+        y_i, y_q = job["rotated"][m.PROMPT]
+        if y_i == 0 or y_q == 0:
+            raise ValueError("probe %d: chip sum (%d, %d) would not tell before from after" % (index, y_i, y_q))
+        written = m.pack(int(rng.integers(-2 ** 24, 2 ** 24)), int(rng.integers(-2 ** 24, 2 ** 24)))
+        probes.append((n, history_address(c, m.PROMPT), written, saturate_pair(written, y_i, y_q),
+                       PROBE_FIRST_NS + PROBE_STEP_NS * index, c))
+    off_issue = quiet_frame(phases, probes[-1][0] + 30)
+    script.events.append((off_issue + LANDING, m.TRACK_EN, 0))
+    frames = bench_frames(frames, off_issue)
+    chip = run_model(script, frames, nco)
+    m.check_schedule(chip, [])
+    guard_channel(chip, ca, write_frame, write_frame + 100)
+    guard_channel(chip, m.ELEMENTS * ta, write_frame, write_frame + 100)
+    events = list(script.events)
+
+    # TIMELINE
+    script.add(OP_START_ADC, 0, 0, len(frames), "ADC frames in adc.hex")
+    script.add(OP_WRITE, enable_issue, m.TRACK_EN, mask, "TRACK_EN")
+    for number, (address, value, note) in enumerate(entries):
+        script.add(OP_WRITE, write_frame if number == 0 else 0, address + 1, value >> 32, note + " high")
+        script.add(OP_WRITE, 0, address, value & m.MASK32, note + " low, back to back")
+    for address, value, note in entries:
+        script.read64(address, value, note + ", read back at once")
+    for n, address, written, before, delay, c in probes:
+        script.add(OP_PROBE_WRITE, (delay << 16) | n, address, written,
+                   "channel %d tap %d, chip completing at frame %d, low word %d ns after frame %d"
+                   % (c, m.PROMPT, n, delay, n - 10))
+        script.add(OP_PROBE_READ, n + 12, address, before, "read back: written value, or it plus the chip sum")
+    script.add(OP_PROBE_VERDICT, 0, 0, PROBE_SPAN_NS,
+               "both outcomes seen, and the sweep reaches %d ns past the last write before a job" % PROBE_SPAN_NS)
+    script.add(OP_WRITE, off_issue, m.TRACK_EN, 0, "TRACK_EN off")
+    script.events = events
+    check_events(chip, script)
+
+    # FINAL STATE
+    final_checks(script, chip, off_issue)
+    for word in range(2):
+        script.read64(state_address(4 * ca + word), chip.state[4 * ca + word], "channel %d loop word %d" % (ca, word))
+    for word in range(2):
+        entry = m.FILTER_BASE + 8 * ta + word
+        script.read64(state_address(entry), chip.state[entry], "transponder %d filter word %d" % (ta, word))
+    script.add(OP_END)
+    return script, frames, chip
+
+
 # OUTPUT
+BENCH_FRAMES = 4096   # WORKLOAD_FRAMES of the bench
+BENCH_LINES = 1024    # WORKLOAD_LINES and WORKLOAD_GROUP_LINES
+
+
 def write_case(root, name, script, frames):
+    if len(frames) > BENCH_FRAMES or len(script.lines) + 1 > BENCH_LINES \
+            or sum(len(group) for group in script.groups) > BENCH_LINES:
+        raise ValueError("%s case does not fit the bench's tables" % name)
     folder = os.path.join(root, name)
     os.makedirs(folder, exist_ok=True)
     with open(os.path.join(folder, "script.hex"), "w") as handle:
@@ -594,7 +861,9 @@ def main():
     begin = time.time()
     for name, build in (("workload", lambda: workload_case(arguments.windows)),
                         ("meeting", meeting_case),
-                        ("fullscale", fullscale_case)):
+                        ("fullscale", fullscale_case),
+                        ("doppler", doppler_case),
+                        ("hostwrite", hostwrite_case)):
         script, frames, chip = build()
         write_case(arguments.out, name, script, frames)
         print("%-10s %5d frames %5d jobs %4d script lines %3d result sets" % (

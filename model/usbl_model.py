@@ -342,6 +342,8 @@ class Chip:
         record = {"frame": n, "channel": channel, "chip": chip, "sums": sums}
         loop_runs = self.history_job(channel, sums)
         record["loop"] = loop_runs
+        record["rotated"] = self.rotated
+        record["count"] = self.rotated_count
         if loop_runs:
             self.loop_job(channel, chip)
         if element == 0:
@@ -356,8 +358,11 @@ class Chip:
         count = word1 & MASK16
         code_offset = high_word(word1)
         angle = (phase >> 24) & 0xFF
+        self.rotated = []
+        self.rotated_count = count
         for tap, (sum_i, sum_q) in enumerate(sums):
             y_i, y_q = rotate(sum_i, sum_q, angle)
+            self.rotated.append((y_i, y_q))
             if count == 0:
                 new_i, new_q = y_i, y_q
             else:

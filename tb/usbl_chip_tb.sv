@@ -1431,6 +1431,8 @@ module usbl_chip_tb;
       "workload":  watchdog_limit = 12000000.0;
       "fullscale": watchdog_limit = 4000000.0;
       "meeting":   watchdog_limit = 8000000.0;
+      "doppler":   watchdog_limit = 6000000.0;
+      "hostwrite": watchdog_limit = 8000000.0;
       "overrun":   watchdog_limit = 6000000.0;
       default:     watchdog_limit = 3000000.0;
     endcase
@@ -1438,7 +1440,8 @@ module usbl_chip_tb;
 
     // Power-on reset twice, so that every reset synchronizer output has
     // been high once and the second reset reaches all flops with an edge
-    adc_clock_run_by_workload = test_name == "workload" || test_name == "fullscale" || test_name == "meeting";
+    adc_clock_run_by_workload = test_name == "workload" || test_name == "fullscale" || test_name == "meeting"
+                                || test_name == "doppler" || test_name == "hostwrite";
     adc_clock_run = !adc_clock_run_by_workload;
 
     // The status run converts a constant full-scale sample on every lane
@@ -1474,6 +1477,8 @@ module usbl_chip_tb;
       "workload":  run_workload;
       "fullscale": run_fullscale;
       "meeting":   run_meeting;
+      "doppler":   run_doppler;
+      "hostwrite": run_hostwrite;
       default:     check(1'b0, {"unknown run ", test_name});
     endcase
 

@@ -14,6 +14,9 @@ localparam logic [7:0] WORKLOAD_WAIT_STATUS = 8'h06;
 localparam logic [7:0] WORKLOAD_FIGURE = 8'h07;
 localparam logic [7:0] WORKLOAD_WAIT = 8'h08;
 localparam logic [7:0] WORKLOAD_STOP_ADC = 8'h09;
+localparam logic [7:0] WORKLOAD_PROBE_WRITE = 8'h0a;
+localparam logic [7:0] WORKLOAD_PROBE_READ = 8'h0b;
+localparam logic [7:0] WORKLOAD_PROBE_VERDICT = 8'h0c;
 localparam logic [7:0] WORKLOAD_END = 8'hff;
 
 logic [127:0] workload_adc_frames [0:WORKLOAD_FRAMES-1];  // {lane 7, ..., lane 0}
@@ -74,6 +77,65 @@ task automatic workload_wait_frame(input integer line, input integer frame, inpu
   if (on_time && workload_frame > frame + WORKLOAD_LATE_FRAMES) begin
     workload_fail(line, $sformatf("issued at ADC frame %0d, scheduled for %0d", workload_frame, frame));
   end
+endtask
+
+// HISTORY WRITE PROBES
+// A probe writes a history entry's high word, then its low word a set time
+// after the start of ADC frame n - 10, where frame n completes the chip that
+// the entry accumulates. The read-back after the job must show the write
+// wholly after the accumulation (the written value) or wholly before it (the
+// written value plus the chip sum, given by the script). The verdict wants
+// both outcomes, and the sweep to reach past the last write that came
+// before its job by the given span, so that it crossed the whole job.
+logic [63:0] probe_written = '0;
+integer      probe_delay = 0;
+integer      probe_before = 0;
+integer      probe_after = 0;
+integer      probe_last_before = -1;
+integer      probe_first_after = -1;
+integer      probe_last_after = -1;
+
+task automatic workload_probe_write(input integer line, input logic [31:0] frame, input logic [15:0] address,
+                                    input logic [63:0] data);
+  integer target;
+  target = frame[15:0];
+  probe_delay = frame[31:16];
+  probe_written = data;
+  workload_wait_frame(line, target - 16, 1);
+  spi_write(address[14:0] + 15'd1, data[63:32]);
+  workload_wait_frame(line, target - 10, 1);
+  #(probe_delay * 1.0);
+  spi_write(address[14:0], data[31:0]);
+endtask
+
+task automatic workload_probe_read(input integer line, input logic [31:0] frame, input logic [15:0] address,
+                                   input logic [63:0] sum_value);
+  logic [63:0] value;
+  workload_wait_frame(line, frame, 1);
+  workload_read64(address, value);
+  if (value == probe_written) begin
+    $display("history probe at %0d ns: after the job", probe_delay);
+    probe_after = probe_after + 1;
+    if (probe_first_after < 0 || probe_delay < probe_first_after) probe_first_after = probe_delay;
+    if (probe_delay > probe_last_after) probe_last_after = probe_delay;
+    passes = passes + 1;
+  end else if (value == sum_value) begin
+    $display("history probe at %0d ns: before the job", probe_delay);
+    probe_before = probe_before + 1;
+    if (probe_delay > probe_last_before) probe_last_before = probe_delay;
+    passes = passes + 1;
+  end else begin
+    workload_fail(line, $sformatf("history entry at %h read %h after a write of %h issued %0d ns in: neither the write (after the job) nor %h (before it)",
+                                  address, value, probe_written, probe_delay, sum_value));
+  end
+endtask
+
+task automatic workload_probe_verdict(input integer line, input integer span);
+  $display("history probes: %0d wholly before the job, %0d wholly after; last before at %0d ns, afters from %0d to %0d ns",
+           probe_before, probe_after, probe_last_before, probe_first_after, probe_last_after);
+  workload_check(line, probe_before > 0 && probe_after > 0 && probe_last_after >= probe_last_before + span,
+                 $sformatf("history probes do not cross a whole job: %0d before, %0d after, last before %0d ns, last after %0d ns, span %0d ns",
+                           probe_before, probe_after, probe_last_before, probe_last_after, span));
 endtask
 
 // 64-BIT WINDOW READ
@@ -192,6 +254,20 @@ task automatic workload_execute(input string folder);
         end
       end
 
+      WORKLOAD_PROBE_WRITE: begin
+        workload_probe_write(line, frame, address, data);
+      end
+
+      WORKLOAD_PROBE_READ: begin
+        workload_probe_read(line, frame, address, data);
+        checks = checks + 1;
+      end
+
+      WORKLOAD_PROBE_VERDICT: begin
+        workload_probe_verdict(line, data[31:0]);
+        checks = checks + 1;
+      end
+
       WORKLOAD_END: begin
         done = 1;
       end
@@ -220,4 +296,12 @@ endtask
 
 task automatic run_meeting;
   workload_execute("tests/cases/meeting");
+endtask
+
+task automatic run_doppler;
+  workload_execute("tests/cases/doppler");
+endtask
+
+task automatic run_hostwrite;
+  workload_execute("tests/cases/hostwrite");
 endtask
