@@ -34,6 +34,36 @@ BENCH_OUT ?= build/signoff_bench
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BENCH_OUT)
 
+# BENCH BAD INPUTS
+# The runs written for the second plan review's cases, each on an RTL copy
+# with the fault of its case: a host write to history granted inside a job
+# (hostwrite), no per-chip carrier step (doppler), and a host request that
+# waits for a Kalman update while a new frame may replace it (hostwrite).
+# Each must end in BENCH FAIL with the given message.
+BENCH_BAD := bench-bad-host-during-job bench-bad-no-chip-step bench-bad-replaced-request
+.PHONY: bench-bad-input $(BENCH_BAD)
+bench-bad-input: $(BENCH_BAD)
+
+bench-bad-host-during-job:
+	scripts/bench_bad_input.sh host_during_job hostwrite "neither the write" \
+	  rtl/history.v 's/assign bank_free = (state == STATE_IDLE) | (state == STATE_KALMAN);/assign bank_free = (state != STATE_LOOP);/'
+
+bench-bad-no-chip-step:
+	scripts/bench_bad_input.sh no_chip_step doppler "BENCH FAIL .*entry at 20(00|28) read" \
+	  rtl/history.v 's/state_read_data\[31:0\] + state_read_data\[63:32\]}/state_read_data[31:0]}/'
+
+bench-bad-replaced-request:
+	scripts/bench_bad_input.sh replaced_request hostwrite "BENCH FAIL .*entry at 2068 read" \
+	  rtl/control.v 's/ \& ~state_host_request \& ~history_host_request;/ \& ~history_host_request;/' \
+	  rtl/state_store.v 's/assign host_grant = host_request \& ~host_pending \& ~held \& ~engine_request;/assign host_grant = host_request \& ~host_pending \& ~held \& ~engine_request \& (owner == OWNER_KALMAN);/'
+
+# The committed cases must be what the model writes.
+.PHONY: cases-check
+cases-check:
+	rm -rf build/cases_check
+	python3 model/make_cases.py --out build/cases_check > /dev/null
+	diff -r build/cases_check tests/cases/ -x bad_layout -q
+
 # EARLY SIGN-OFF
 # Constraints and their limits on the placed design, every mode and corner.
 early: $(BUILD_DIR)/5_place.def
@@ -99,7 +129,7 @@ views: gds
 # early sign-off and the floorplan check, the equivalence of that placed
 # netlist with the RTL, and the model's self-checks. The last line counts
 # the steps that passed and failed.
-CI_STEPS := ci-model ci-bench ci-place ci-early ci-floorplan ci-equivalence
+CI_STEPS := ci-model ci-bench ci-bench-bad-input ci-place ci-early ci-floorplan ci-equivalence
 .PHONY: $(CI_STEPS)
 
 ci:
@@ -111,7 +141,10 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-ci-model: model-test
+ci-model: model-test cases-check
+
+ci-bench-bad-input:
+	$(MAKE) --no-print-directory -j3 bench-bad-input THREADS=3
 
 # Coverage joined the bench step at RTL freeze.
 ci-bench:
