@@ -1,11 +1,10 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the
-requirements and the plan, and again later against its second version. Each
-row is a failing case that was shown, its severity, what we changed, and the
-test or run that covers it. Bench runs are named by their plusargs
-(``test=NAME``).
+The plan was reviewed twice against the requirements, before design work and
+again against its second version. Each row is a failing case that the review
+showed, its severity, the fix or the reason for none, and the test or run
+that covers it. Bench runs are named by their plusargs (``test=NAME``).
 
 First review
 ------------
@@ -97,9 +96,15 @@ First review
 Second review
 -------------
 
+Each case of the second review has a directed test that was run on the
+design as it stands (RTL of the freeze, layout of run r07). All four held
+for the plan but not for the design, which already had the fix, so the
+design was left alone. Each test was also run on a copy with the case's
+fault put back and failed there, as the last column says.
+
 .. list-table::
    :header-rows: 1
-   :widths: 6 34 8 30 22
+   :widths: 6 30 8 28 28
 
    * - id
      - failing case
@@ -110,36 +115,63 @@ Second review
      - A lockup latch on the capturing group's clock at an entry into group B
        is transparent from the rising edge to group B's edge, so group B takes
        the group A register's new bit and its captured bit never leaves the
-       chip. A flush test still passes.
+       chip. On a load, the two registers end up equal. A flush test still
+       passes, since a latch at the chain's end adds the lost clock back.
      - high
-     - Every chain runs through group A and then group B. The entry into
-       group B is an extra scan register on group A's clock, from which group
-       B takes the bit half a period later. A latch on group A's clock there
-       would open at group B's edge and race it.
-     - Shift simulation: every register's value checked against the loaded
-       pattern after each load, and every ``scan_out`` bit of the flush.
+     - Every chain runs through group A and then group B, so none starts in
+       group B. The entry into group B is an extra scan register on group
+       A's clock, from which group B takes the bit half a period later. A
+       latch on group A's clock there would open at group B's edge and race
+       it.
+     - Shift pattern generator: after every load each functional register
+       holds a scan_in bit of its own from that load, and every functional
+       register's captured bit reaches a scan output in the next unload.
+       Shift simulation, capture run: the 15,528 unloaded bits of two
+       captures compared with the registers' contents after each capture.
+       Both fail with ``scan_entry_0`` taken out (``make
+       shift-sim-bad-input``).
    * - S2
-     - A host write to loop state waited for the channel's next update, which
-       may be 200 ms away, and a second write replaced the first.
+     - A host write to loop state waited for the channel's next update, up to
+       200 ms away with a count of 1,000, and a second write replaced the
+       first, leaving a mixture of old and new state.
      - high
-     - Host writes go to the state store at once, between engine sequences,
-       and every write is finished before the next frame.
-     - Bench ``test=meeting``: two loop-state writes in quick succession
-       during updates, read back and checked against the model.
+     - Host writes go to the state store as soon as it is free, between
+       engine sequences, at most 60 cycles after the request, which is
+       before the next frame can end. A request that arrives while one is
+       pending waits for it.
+     - Bench ``test=hostwrite``, part one: loop words 0 and 1 of a channel
+       (count 1,000 of 2,047) and filter words 0 and 1 of its transponder
+       written in eight back-to-back frames and read back at once, and the
+       final state checked against the model. Fails on a copy where the
+       write waits for a Kalman update and a new frame replaces it (``make
+       bench-bad-replaced-request``).
    * - S3
      - No unit advanced the carrier phase between the chips of one
        integration, so a correct frequency of 50 Hz over 100 chips summed to
-       about zero.
+       about zero; or, with a step in each of two units, the phase advanced
+       twice.
      - high
-     - The history unit adds the channel's frequency to its phase after every
-       chip, and the loop engine adds only the loop correction.
-     - Bench ``test=workload``: transponders with Doppler, history and loop
-       state checked against the model.
+     - The history unit adds the channel's frequency to its phase after
+       every chip; the loop engine adds only the loop correction. The code
+       phase advances by one chip at each completion and the loop's
+       ``delta`` is its only correction.
+     - Bench ``test=doppler``: 0.07 of a turn per chip over ten chips with
+       the loop gains at zero. The model shows the ten prompt sums adding to
+       0.998 of their magnitudes (0.39 at one fixed angle), and the bench
+       checks the history taps, the phase after four chips (phase0 + 4 freq)
+       and after the loop update (phase0 + 10 freq) against it. Fails
+       without the per-chip step (``make bench-bad-no-chip-step``).
    * - S4
-     - A host write to a history entry between the accumulator's read and its
-       write-back was lost.
+     - A host write to a history entry between the accumulator's read and
+       its write-back was lost: the entry became the old value plus the chip
+       sum.
      - medium
      - Host access to the history banks is granted only while the history
-       unit and the loop engine are idle.
-     - Bench ``test=meeting``: a host write to a tap entry during updates,
-       read back against the model.
+       unit and the loop engine are idle, so the write lands wholly before
+       or after the accumulation.
+     - Bench ``test=hostwrite``, part two: 48 writes of a prompt-tap entry,
+       their low words issued in 8 ns steps (under one core cycle) across
+       the job that accumulates it. Every read-back is the written value or
+       it plus the chip sum; the sweep must see both and reach 205 ns past
+       the last write before its job. Fails where the host may start during
+       a job (``make bench-bad-host-during-job``).

@@ -9,27 +9,27 @@ in the registers, enough to verify the design from.
 Ports
 -----
 
-============  ====  =========  =================================================
-port          dir   clock      function
-============  ====  =========  =================================================
-clk_core      in    own        core clock, 117.5 MHz (8.51 ns); scan clock in test mode
-rst_n         in    async      chip reset, active low
-test_mode     in    static     1 selects the scan clocks and bypasses reset synchronizers
-scan_en       in    clk_core   scan shift enable
-scan_in[7:0]  in    clk_core   scan chain inputs
-scan_out[7:0] out   clk_core   scan chain outputs
-adc_clk       in    own        ADC bit clock, 50 MHz, asynchronous to clk_core
-adc_data[7:0] in    adc_clk    one serial lane per element, MSB first
-adc_cnv       out   adc_clk    convert start, high for 4 cycles at frame start
-adc_gain[3:0] out   adc_clk    ``ADC_GAIN`` register
-spi_sclk      in    own        SPI clock, mode 0, up to 10 MHz, runs only inside frames
-spi_cs_n      in    async      SPI select, active low
-spi_mosi      in    spi_sclk   sampled on the rising edge
-spi_miso      out   spi_sclk   changes after the rising edge before the one that samples it, high impedance while spi_cs_n is high
-irq           out   clk_core   level, ``STATUS & IRQ_MASK`` not zero
-sync_in       in    async      transmit sync, synchronized by two flops
-tx_key[1:0]   out   clk_core   transmit key pulses
-============  ====  =========  =================================================
+==============  ====  =========  =================================================
+port            dir   clock      function
+==============  ====  =========  =================================================
+clk_core        in    own        core clock, 117.5 MHz (8.51 ns); scan clock in test mode
+rst_n           in    async      chip reset, active low
+test_mode       in    static     1 selects the scan clocks and bypasses reset synchronizers
+scan_en         in    clk_core   scan shift enable
+scan_in[7:0]    in    clk_core   scan chain inputs
+scan_out[7:0]   out   clk_core   scan chain outputs
+adc_clk         in    own        ADC bit clock, 50 MHz, asynchronous to clk_core
+adc_data[7:0]   in    adc_clk    one serial lane per element, MSB first
+adc_cnv         out   adc_clk    convert start, high for 4 cycles at frame start
+adc_gain[3:0]   out   adc_clk    ``ADC_GAIN`` register
+spi_sclk        in    own        SPI clock, mode 0, up to 10 MHz, runs only inside frames
+spi_cs_n        in    async      SPI select, active low
+spi_mosi        in    spi_sclk   sampled on the rising edge
+spi_miso        out   spi_sclk   changes after the rising edge before the one that samples it, high impedance while spi_cs_n is high
+irq             out   clk_core   level, ``STATUS & IRQ_MASK`` not zero
+sync_in         in    async      transmit sync, synchronized by two flops
+tx_key[1:0]     out   clk_core   transmit key pulses
+==============  ====  =========  =================================================
 
 ADC frame
 ---------
@@ -154,6 +154,10 @@ status clear and a new event, same cycle    the bit stays set
 ``spi_cs_n`` rise inside a frame            the frame ends, a write is dropped, the
                                             request toggle does not change
 two writes to the same register             applied in frame order
+a frame ending while a request is pending   the new request waits until the pending
+                                            one is done; none is replaced or merged
+host write and an engine on the same        the write is applied at once when the
+entry, update far off                       store is free, not at the entry's update
 ==========================================  ==========================================
 
 Resets

@@ -245,7 +245,12 @@ Loop engine (``loop_engine``)
 One multiplier ``mul(a, b)``: a 32-bit signed by a 16-bit signed operand, giving
 the low 32 bits of the product, in a two-stage pipeline. The engine reads the
 channel's loop state after the history's write-back, so ``phase`` already
-includes this chip's step. For channel ``c`` (chip ``m``) the taps are ``E = P - 2``, ``P = TAPS / 2`` and ``L = P + 2``:
+includes this chip's step. The per-chip carrier step belongs to the history
+unit alone: over an integration of ``N`` chips the phase advances by
+``N freq`` there, and the loop engine adds only its correction, never the
+interval's advance. The code phase is kept the same way: the correlator's
+channel table advances one chip at every completion, and the loop engine's
+``delta`` is the only correction. For channel ``c`` (chip ``m``) the taps are ``E = P - 2``, ``P = TAPS / 2`` and ``L = P + 2``:
 
 .. code-block:: text
 
@@ -336,6 +341,16 @@ is therefore computed from a value that includes every host write that came
 before it. A host write after an engine's read and before its write-back cannot
 occur. Host access to a history bank is granted only while ``history`` and
 ``loop_engine`` are idle.
+
+A host write never waits for the update of its own channel or transponder:
+it is applied as soon as the store or bank is free, at most 60 core cycles
+after its request (SPI turnaround in the budgets). An SPI frame is 48 clocks
+(4.8 us at 10 MHz, 564 core cycles), so every write is done before the next
+frame can bring another. A request that arrives while one is still pending
+waits for it and is never merged or dropped; there is one request at a time
+and no queue. A host write to a history entry lands wholly before a chip's
+accumulation of that entry (the entry becomes the written value plus the
+chip's sum) or wholly after it (the written value).
 
 Control and interfaces
 ----------------------

@@ -11,8 +11,9 @@ the routed netlist in the sign-off's gate-level simulation.
 Bench runs
 ----------
 
-Each run is selected by a plusarg (``+test=NAME``). All nine take about 16 s
-together.
+Each run is selected by a plusarg (``+test=NAME``). All eleven take 25.2 s
+together in the sign-off's bench group (commit 0c77541), and 27.5 s in the
+whole sign-off run r08, against the 40 s allowed.
 
 ==========  ==============================================================
 run         checks
@@ -34,13 +35,59 @@ overrun     all 96 channels on one phase with the shortest integration;
 workload    12 transponders, sustained, against the model; sweep cycles
 fullscale   one full-scale transponder over the largest integration count
 meeting     the meeting cases of the interface specification
+doppler     0.07 of a turn per chip on the stored frequency over a
+            ten-chip integration with the loop gains at zero: history
+            taps and loop words against the model, mid-integration and
+            after the loop update (design review S3)
+hostwrite   back-to-back host writes of loop and filter words read back at
+            once, then 48 history-entry writes swept in 8 ns steps across
+            the job that accumulates the entry (design review S2, S4)
 ==========  ==============================================================
+
+Bench bad inputs
+----------------
+
+The runs written for the second review's cases were each run on a copy of
+the RTL with the case's fault put back (``make bench-bad-input``, in CI).
+Each ended in BENCH FAIL with the expected message; a copy with only a
+comment changed passed, which shows the build itself.
+
+=========================  =========  ==========================================
+fault put back             run        failure seen
+=========================  =========  ==========================================
+host may start a history   hostwrite  read-back neither the written value nor
+access during a job                   it plus the chip sum (probes at 13,998 ns
+                                      and later)
+no per-chip carrier step   doppler    loop word 0 after four chips is phase0
+                                      instead of phase0 + 4 freq
+host request waits for a   hostwrite  loop and filter words read back as zero
+Kalman update and a new
+frame replaces it
+=========================  =========  ==========================================
+
+Scan shift simulation
+---------------------
+
+The pattern generator (scripts/shift_patterns.py) simulates every chain
+element at both pad edges from the chain definition and fails unless, after
+every load, each functional register holds a scan_in bit of its own from
+that load, and each functional register's captured bit reaches a scan
+output in the next unload. The entry registers ahead of group B are exempt:
+by the specification each holds a copy of the next register's bit and loses
+its own captured bit. The simulation then checks the netlist against it:
+every scan_out bit of the patterns, every register after each load, and in
+the capture run every unloaded captured bit against what the register held
+after the capture (15,528 bits on the r07 netlist, none differing). The
+bad inputs (``make shift-sim-bad-input``) swap two registers in the
+definition, cut a scan input in the netlist, drop ``scan_entry_0`` from the
+definition and bypass it in the netlist; all four fail.
 
 Coverage
 --------
 
-Coverage was measured by the sign-off run r06 (commit b3ff940) over all
-nine runs.
+Coverage was measured by the sign-off's coverage group over all eleven
+runs (commit 0c77541); the figures are the same as in run r06 (commit
+b3ff940) over nine.
 
 =========  ================  =====
 measure    covered           limit
@@ -58,11 +105,12 @@ below 2 and Kalman step values above 10.
 Mutants
 -------
 
-In run r06, 29 of 30 mutants drawn over all modules were caught (limit 26),
-and 16 of 20 in control logic (limit 14). Five survived. For each we worked
-out why no bench run can see it, and found no input sequence that would.
-These are arguments, not proofs: the sign-off's own proof did not finish on
-any of them.
+In run r06, and again with eleven runs at commit 0c77541, 29 of 30 mutants
+drawn over all modules were caught (limit 26), and 16 of 20 in control logic
+(limit 14). Five survived. For each, the reasoning below says why no bench
+run can see it; no input sequence that would was found. These are
+arguments, not proofs: the sign-off's own proof did not finish on any of
+them.
 
 * ``code_store``: the SRAM enable stuck at 1. The memory then also reads the
   host address in idle cycles. The capture register loads in every cycle,
