@@ -18,6 +18,8 @@ r04    7fa19db  GDS           +0.868    0        +0.078   0         0      0.889
 r05    6c6cde5  GDS           +0.527    0        +0.098   0         0      0.890
 r06    b3ff940  GDS           +0.527    0        +0.098   0         0      0.890
 r07    30f622c  GDS           +0.843    0        +0.054   0         0      0.889
+r08    5433554  sign-off      +0.843    0        +0.054   0         0      0.889
+                (r07 layout)
 =====  =======  ============  ========  =======  =======  ========  =====  ===============
 
 signoff.csv holds the figures of the last whole sign-off run, written by
@@ -25,7 +27,9 @@ signoff.csv holds the figures of the last whole sign-off run, written by
 later runs with it.
 
 Records: r01_taps_trial.rst, r02_first_routed_chip.rst, r04_r05_closure.rst,
-r06_signoff_open.rst, r07_extra_rules.rst. DRC counts the markers of the
+r06_signoff_open.rst, r07_extra_rules.rst, r08_second_review.rst. r08 is the
+whole sign-off of the r07 layout again, with the bench runs of the second
+plan review. DRC counts the markers of the
 sign-off's deck, without the kit's extra rules; those found 1,510 markers
 on r06 and none on r07.
 r03 only checked the new core size (53% utilization after routing) and was
@@ -38,3 +42,7 @@ The RTL is frozen at commit b3ff940 (run r06): 100% of lines and 99.5% of
 branches covered, 0.890 mm2 of routed standard cells, a 2,030 um square
 core at 52.8% utilization. Later RTL changes need a reason from a report,
 a review row or a failing test, and are listed here.
+
+The four cases of the second plan review (doc/design_review.rst, S1 to S4)
+each got a directed test in run r08. All passed on the frozen RTL, so none
+called for a change, and the RTL is still that of commit b3ff940.

@@ -13,7 +13,9 @@ scan in two staggered shift groups.
 ## Targets and results
 
 Figures are from run r07 (layout of commit 30f622c) unless the row says
-otherwise; runs/ keeps the records.
+otherwise. Run r08 (commit 5433554) signed off the same layout again with
+two more bench runs and reproduced every recorded figure. runs/ keeps the
+records.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -25,26 +27,33 @@ otherwise; runs/ keeps the records.
 | port budgets (ADC, SPI, keys, scan) | as specified | pass | sign-off clocks, sdc |
 | hold buffers | under 10% of cell area | 0.32% | scripts/check_hold_area.tcl |
 | utilization, square core | 53% | 52.8% routed, 2,030 um core | scripts/check_floorplan.tcl |
-| scan chains | 8, balanced | 971 to 972 registers, shift and capture simulation clean | shift simulation |
+| scan chains | 8, balanced | 971 to 972 registers; every functional register loaded with a bit of its own and its captured bit unloaded (15,528 bits compared, none differing) | shift pattern generator and simulation, r07 netlist |
 | static IR drop at 1.25 x power | 2% (24 mV) per rail | shift 3.71 / 3.70 mV, func 3.78 / 8.53 mV (VDD / VSS) | scripts/check_ir.tcl; sign-off ir passes at 0.20% |
 | throughput | 23,500 cycles per chip period | 20,141 | bench `test=workload` |
-| coverage | 90% of lines and branches | 100% and 99.5% | sign-off coverage |
-| mutants | 26 of 30, 14 of 20 in control | 29 and 16 | sign-off mutants |
+| bench | 12 runs, 40 s at most | 11 runs, 27.5 s | sign-off bench, run r08 |
+| coverage | 90% of lines and branches | 100% and 99.5% | sign-off coverage, run r08 |
+| mutants | 26 of 30, 14 of 20 in control | 29 and 16 | sign-off mutants, run r08 |
 | cells | about 32,000 (locked ceiling 64,000) | 36,736 logic cells at TAPS 8 | synthesis, run r01 |
 | DRC, LVS, density | clean | pass; the kit's extra rules too, in a run of their own | sign-off drc, lvs |
 
 ## Status
 
-**Not signed off.** The whole sign-off run r07 gave SIGNOFF OPEN: 28
-checks passed and `routing` stayed open on its `top_layer` item. That item
-counts the pad cells' and bond pads' own TopMetal2 shapes at every signal
-pad as nets above Metal5. It stands in signoff/pending as a fault of the
+**Not signed off.** The whole sign-off run r08 gave SIGNOFF OPEN: 29
+checks passed (28 in r07, plus the record check) and `routing` stayed open
+on its `top_layer` item. That item counts the pad cells' and bond pads' own
+TopMetal2 shapes at every signal pad as nets above Metal5; sign-off version
+1.6d counts them as before. It stands in signoff/pending as a fault of the
 check, and scripts/check_wire_layers.py stands in for it: every routed
 signal wire is on Metal1 to Metal5. The own checks pass, but for one listed
 miss of the floorplan check on the placed database (sample buffer 6 has
 49% of its connected cells on its pin side, against over 50%).
 
-The RTL is frozen at commit b3ff940 (runs/r06_signoff_open.rst). The
+The RTL is frozen at commit b3ff940 (runs/r06_signoff_open.rst). The four
+cases of the second plan review (doc/design_review.rst, S1 to S4) each have
+a directed test that passes on the frozen RTL and fails on a copy with the
+case's fault put back: chain load and capture checks in the shift
+simulation, and the bench runs `test=doppler` and `test=hostwrite`
+(runs/r08_second_review.rst). No RTL change was needed. The
 sign-off command leaves the kit's extra DRC rules out for a design of this
 size; a run of its own with them found fill and slit faults on r06, which
 r07 mends (runs/r07_extra_rules.rst). The routed database needed no ECO,
@@ -61,12 +70,13 @@ folder.
 
 | command | does |
 |---|---|
-| `make ci` | the test command: model checks, bench with coverage and mutants, layout through placement, early sign-off, floorplan check, equivalence of the placed netlist |
+| `make ci` | the test command: model checks and cases, bench with coverage and mutants, bench bad inputs, layout through placement, early sign-off, floorplan check, equivalence of the placed netlist |
 | `make bench` | the testbench on the RTL |
 | `make gds picture` | synthesis and layout to GDS |
 | `make signoff` | everything from a clean checkout, then the sign-off command and the own checks |
 | `make views` | GDS, LEF, Liberty and SPEF per corner, netlist, SDC, chain definition |
 | `make own-checks` | after a sign-off run: shift, capture and reset simulations, clock, hold, floorplan, IR and wire-layer checks on the routed chip |
+| `make bench-bad-input` | the review-case bench runs on RTL copies with each case's fault put back, which they must fail |
 | `make checks-bad-input shift-sim-bad-input reset-sim-bad-input check-wire-layers-bad-input` | each own check on a spoiled input, which it must fail (the clock case needs `SPEF_SLOW` and `SPEF_FAST`); the equivalence check's bad inputs are in tools/ |
 
 The specification is doc/plan.rst, the interface doc/interface.rst, the
