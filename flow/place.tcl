@@ -17,11 +17,15 @@ foreach {cell pin} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
   repair_tie_fanout -separation 2 $library/$cell/$pin
 }
 
-# CAPTURE REGISTERS IN THE CHANNELS
+# CAPTURE REGISTERS AND TIE CELLS IN THE CHANNELS
 # Each SRAM's read data is captured by a register at its pins, since the
 # access takes 6.4 ns of the 8.51 ns period. The registers are held in the
 # channel that the pins face: the sample buffers' between the two south rows,
 # the history banks' and the state store's between the two north rows.
+# A channel region keeps out every cell that is not a member, so the SRAMs'
+# own tie cells join the groups too. Left out, those of the inner rows were
+# placed over the far edge of their SRAM, with each tied pin's wire led round
+# the SRAM.
 proc macro_channel {pattern} {
   set boxes {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -71,14 +75,15 @@ proc hold_in_channel {name box patterns} {
     }
   }
   if {$count == 0} {
-    error "place: no register for region $name"
+    error "place: no cell for region $name"
   }
-  puts "place: $count registers held in $name"
+  puts "place: $count cells held in $name"
 }
 
-hold_in_channel south_channel [macro_channel u_core.u_sample_buffer.u_ram_*] {u_core.u_sample_buffer.capture_data*}
+hold_in_channel south_channel [macro_channel u_core.u_sample_buffer.u_ram_*] \
+  {u_core.u_sample_buffer.capture_data* u_core.u_sample_buffer.u_ram_*.u_macro_*}
 hold_in_channel north_channel [macro_channel {u_core.u_[hs][it]*.u_*.u_macro}] \
-  {u_core.u_history.capture_* u_core.u_state_store.read_data*}
+  {u_core.u_history.capture_* u_core.u_state_store.read_data* u_core.u_history.u_bank_*.u_macro_* u_core.u_state_store.u_ram.u_macro_*}
 
 # GLOBAL PLACEMENT
 # The free core is more than twice the cell area, so the placer works at a
