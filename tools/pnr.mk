@@ -77,8 +77,10 @@ $(eval $(call layout_stage,6_cts,cts))
 $(eval $(call layout_stage,7_route,route))
 $(eval $(call layout_stage,8_final,finish))
 
-# The final stage writes its DEF and netlist together with its database.
-$(BUILD_DIR)/8_final.def $(BUILD_DIR)/8_final.v: $(BUILD_DIR)/8_final.odb
+# The final stage writes its DEF and netlist together with its database. The
+# empty recipe makes make read their dates again after the stage, so that the
+# GDS follows a new DEF.
+$(BUILD_DIR)/8_final.def $(BUILD_DIR)/8_final.v: $(BUILD_DIR)/8_final.odb ;
 
 # GDS
 # KLayout streams the routed DEF with the cells' layouts, then adds the kit's
