@@ -154,22 +154,7 @@ ci-place: place
 
 ci-early: early
 
-# A FAIL row that signoff/pending lists under check_floorplan is a known
-# miss and is printed as such; any other FAIL row fails the step.
-ci-floorplan:
-	-$(MAKE) --no-print-directory check-floorplan
-	@misses=$$(grep -E 'FAIL$$' $(CHECKS_DIR)/floorplan.log | grep -v '^check_floorplan' || true); \
-	test -s $(CHECKS_DIR)/floorplan.log || { echo "ci-floorplan: no report"; exit 1; }; \
-	grep -q '^check_floorplan: ' $(CHECKS_DIR)/floorplan.log || { echo "ci-floorplan: the check did not finish"; exit 1; }; \
-	unlisted=0; \
-	while read -r line; do \
-	  [ -z "$$line" ] && continue; \
-	  item=$$(echo "$$line" | awk '{print $$1, $$2, $$3, $$4}'); \
-	  macro=$$(echo "$$line" | awk '{print $$4}'); \
-	  if grep -q "^check_floorplan .*$$macro" signoff/pending; then echo "listed miss: $$line"; \
-	  else echo "unlisted: $$line"; unlisted=1; fi; \
-	done <<< "$$misses"; \
-	test $$unlisted -eq 0
+ci-floorplan: check-floorplan
 
 ci-equivalence: equivalence-placed
 
