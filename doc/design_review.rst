@@ -100,7 +100,9 @@ Each case of the second review has a directed test that was run on the
 design as it stands (RTL of the freeze, layout of run r07). All four held
 for the plan but not for the design, which already had the fix, so the
 design was left alone. Each test was also run on a copy with the case's
-fault put back and failed there, as the last column says.
+fault put back and failed there, as the last column says. In run r09 the
+tests ran again, the shift simulation on r09's netlist and the bench runs on
+the RTL and on r09's routed netlist, and passed.
 
 .. list-table::
    :header-rows: 1

@@ -570,6 +570,13 @@ Rows stop 10 um short of each macro's sides and 5 um short of its long edges,
 which leaves the pins room for access. Soft blockages keep cells out of both
 60 um gaps, although repair buffers may still land there.
 
+During placement each channel is a region that holds the SRAMs' capture
+registers and their own tie cells (one for each tied test, mask or data pin,
+1,780 in all). A region keeps out every cell that is not a member, so a tie
+cell left out of it lands beyond the far edge of its SRAM. The regions are
+removed before the clock tree, so that clock and repair buffers can stand
+beside the registers.
+
 Middle band
 ~~~~~~~~~~~
 
@@ -583,7 +590,7 @@ units in data-flow order:
 * History, loop engine and Kalman unit towards the east, below the north band.
 * Control and the SPI slave at the east end, near their pads.
 
-The placer gets no regions for this order. It follows the pads and macros
+The placer gets no regions for this order, only for the channels. It follows the pads and macros
 that the units connect to. In the first placement, which has no record, the ADC
 units sit at the west end, but the correlator's registers centre about
 390 um east of the core centre, and control and the SPI slave stay more than
@@ -638,7 +645,7 @@ cycles (84%), and the drain brings this to about 20,130 cycles, which is what
 ``BUSY_CYCLES`` counts. The bench run ``test=workload`` counted 224,908 busy
 cycles for 1,072 chips (209.8 cycles a chip) and reports ``sweep_cycles``
 20,141, 85.7% of the chip period. That leaves 3,359 cycles (14%) against the
-limit of 23,500. The sign-off runs r06 and r07 record it as
+limit of 23,500. The sign-off runs r06, r07 and r09 record it as
 ``bench_sweep_cycles``.
 
 The completion sweep after each frame takes 96 of the 117.5 cycles between
@@ -777,20 +784,20 @@ Clock tree and hold
   fast corner. Hold buffers must stay under 10% of the standard cell area,
   about 88,000 um2 at the routed cell area.
 
-Run r07, with the parasitics that the sign-off run extracted, gives:
+Run r09, with the parasitics that the sign-off run extracted, gives:
 
 ======================  ==========  ==========  =====
 item                    slow (ns)   fast (ns)   limit
 ======================  ==========  ==========  =====
-clk_core skew           0.402       0.137       0.7
-adc_clk skew            0.127       0.042       0.7
-spi_clk skew            0.060       0.022       0.7
-scan_clk group A skew   0.338       0.137       0.7
-scan_clk group B skew   0.387       0.109       0.7
-adc_clk insertion       1.675       0.615       3.5
+clk_core skew           0.349       0.159       0.7
+adc_clk skew            0.210       0.070       0.7
+spi_clk skew            0.093       0.029       0.7
+scan_clk group A skew   0.313       0.154       0.7
+scan_clk group B skew   0.368       0.143       0.7
+adc_clk insertion       1.703       0.618       3.5
 ======================  ==========  ==========  =====
 
 The first routed layout missed the ``spi_clk`` limit at the slow corner
 (0.759 ns, with estimated parasitics) until the trees were balanced by the
-clock check's own measure (run r04). In r07 hold repair added 279 buffers
-of 2,880 um2, 0.32% of the cell area.
+clock check's own measure (run r04). In r09 hold repair added 320 buffers
+of 3,473 um2, 0.39% of the cell area.

@@ -12,8 +12,8 @@ Bench runs
 ----------
 
 Each run is selected by a plusarg (``+test=NAME``). All eleven take 25.2 s
-together in the sign-off's bench group (commit 0c77541), and 27.5 s in the
-whole sign-off run r08, against the 40 s allowed.
+together in the sign-off's bench group (commit 0c77541), 27.5 s in the
+whole sign-off run r08 and 27.9 s in r09, against the 40 s allowed.
 
 ==========  ==============================================================
 run         checks
@@ -77,7 +77,7 @@ by the specification each holds a copy of the next register's bit and loses
 its own captured bit. The simulation then checks the netlist against it:
 every scan_out bit of the patterns, every register after each load, and in
 the capture run every unloaded captured bit against what the register held
-after the capture (15,528 bits on the r07 netlist, none differing). The
+after the capture (15,528 bits on the r07 and r09 netlists, none differing). The
 bad inputs (``make shift-sim-bad-input``) swap two registers in the
 definition, cut a scan input in the netlist, drop ``scan_entry_0`` from the
 definition and bypass it in the netlist; all four fail.

@@ -20,16 +20,19 @@ r06    b3ff940  GDS           +0.527    0        +0.098   0         0      0.890
 r07    30f622c  GDS           +0.843    0        +0.054   0         0      0.889
 r08    5433554  sign-off      +0.843    0        +0.054   0         0      0.889
                 (r07 layout)
+r09    f2eb7b3  GDS           +0.250    0        +0.084   0         0      0.886
 =====  =======  ============  ========  =======  =======  ========  =====  ===============
 
 signoff.csv holds the figures of the last whole sign-off run, written by
-``signoff run --record`` (run r07). The sign-off's record check compares
+``signoff run --record`` (run r09). The sign-off's record check compares
 later runs with it.
 
 Records: r01_taps_trial.rst, r02_first_routed_chip.rst, r04_r05_closure.rst,
-r06_signoff_open.rst, r07_extra_rules.rst, r08_second_review.rst. r08 is the
+r06_signoff_open.rst, r07_extra_rules.rst, r08_second_review.rst,
+r09_tie_cells.rst. r08 is the
 whole sign-off of the r07 layout again, with the bench runs of the second
-plan review. DRC counts the markers of the
+plan review. r09 places the SRAMs' tie cells in their channels, which
+clears the floorplan check's last miss. DRC counts the markers of the
 sign-off's deck, without the kit's extra rules; those found 1,510 markers
 on r06 and none on r07.
 r03 only checked the new core size (53% utilization after routing) and was

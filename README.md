@@ -8,45 +8,44 @@ Kalman update of range, bearing and rate every chip. It is one flat level in
 IHP SG13G2 at 117.5 MHz: 66 pads, 13 SRAMs and 36,700 logic cells, with full
 scan in two staggered shift groups.
 
-![layout of usbl_chip, run r07](doc/usbl_chip.png)
+![layout of usbl_chip, run r09](doc/usbl_chip.png)
 
 ## Targets and results
 
-Figures are from run r07 (layout of commit 30f622c) unless the row says
-otherwise. Run r08 (commit 5433554) signed off the same layout again with
-two more bench runs and reproduced every recorded figure. runs/ keeps the
-records.
+Figures are from run r09 (layout and sign-off of commit f2eb7b3) unless
+the row says otherwise. runs/ keeps the records.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, slow corner with OCV | 8.51 ns, 250 ps setup uncertainty | setup slack +0.843 ns over all modes and corners | sign-off slack |
-| hold, slow and fast corners | 50 ps uncertainty | +0.054 ns | sign-off slack |
+| core clock, slow corner with OCV | 8.51 ns, 250 ps setup uncertainty | setup slack +0.250 ns over all modes and corners | sign-off slack |
+| hold, slow and fast corners | 50 ps uncertainty | +0.084 ns | sign-off slack |
 | modes | func, shift, capture | 57 of 57 slack items pass | sign-off slack |
-| skew per clock and shift group | 0.7 ns | 0.402 ns worst (clk_core, slow); shift groups 0.338 and 0.387 | scripts/check_clocks.tcl, extracted SPEF |
-| ADC insertion delay | 3.5 ns | 1.68 ns | scripts/check_clocks.tcl, extracted SPEF |
+| skew per clock and shift group | 0.7 ns | 0.349 ns worst in func (clk_core, slow); shift groups 0.313 and 0.368 | scripts/check_clocks.tcl, extracted SPEF |
+| ADC insertion delay | 3.5 ns | 1.70 ns | scripts/check_clocks.tcl, extracted SPEF |
 | port budgets (ADC, SPI, keys, scan) | as specified | pass | sign-off clocks, sdc |
-| hold buffers | under 10% of cell area | 0.32% | scripts/check_hold_area.tcl |
+| hold buffers | under 10% of cell area | 0.39% | scripts/check_hold_area.tcl |
 | utilization, square core | 53% | 52.8% routed, 2,030 um core | scripts/check_floorplan.tcl |
-| scan chains | 8, balanced | 971 to 972 registers; every functional register loaded with a bit of its own and its captured bit unloaded (15,528 bits compared, none differing) | shift pattern generator and simulation, r07 netlist |
-| static IR drop at 1.25 x power | 2% (24 mV) per rail | shift 3.71 / 3.70 mV, func 3.78 / 8.53 mV (VDD / VSS) | scripts/check_ir.tcl; sign-off ir passes at 0.20% |
+| scan chains | 8, balanced | 971 to 972 registers; every functional register loaded with a bit of its own and its captured bit unloaded (15,528 bits compared, none differing) | shift pattern generator and simulation, r09 netlist |
+| static IR drop at 1.25 x power | 2% (24 mV) per rail | shift 4.10 / 3.76 mV, func 5.05 / 4.92 mV (VDD / VSS) | scripts/check_ir.tcl; sign-off ir passes at 0.19% |
 | throughput | 23,500 cycles per chip period | 20,141 | bench `test=workload` |
-| bench | 12 runs, 40 s at most | 11 runs, 27.5 s | sign-off bench, run r08 |
-| coverage | 90% of lines and branches | 100% and 99.5% | sign-off coverage, run r08 |
-| mutants | 26 of 30, 14 of 20 in control | 29 and 16 | sign-off mutants, run r08 |
+| bench | 12 runs, 40 s at most | 11 runs, 27.9 s | sign-off bench |
+| coverage | 90% of lines and branches | 100% and 99.5% | sign-off coverage |
+| mutants | 26 of 30, 14 of 20 in control | 29 and 16 | sign-off mutants |
 | cells | about 32,000 (locked ceiling 64,000) | 36,736 logic cells at TAPS 8 | synthesis, run r01 |
 | DRC, LVS, density | clean | pass; the kit's extra rules too, in a run of their own | sign-off drc, lvs |
 
 ## Status
 
-**Not signed off.** The whole sign-off run r08 gave SIGNOFF OPEN: 29
-checks passed (28 in r07, plus the record check) and `routing` stayed open
-on its `top_layer` item. That item counts the pad cells' and bond pads' own
-TopMetal2 shapes at every signal pad as nets above Metal5; sign-off version
-1.6d counts them as before. It stands in signoff/pending as a fault of the
-check, and scripts/check_wire_layers.py stands in for it: every routed
-signal wire is on Metal1 to Metal5. The own checks pass, but for one listed
-miss of the floorplan check on the placed database (sample buffer 6 has
-49% of its connected cells on its pin side, against over 50%).
+**Not signed off.** The whole sign-off run r09 gave SIGNOFF OPEN: 28
+checks passed (the record check only wrote runs/signoff.csv in this run)
+and `routing` stayed open on its `top_layer` item. That item counts ports as
+nets, and the chip's ports are its bond pads on TopMetal2, so it finds 42
+nets above Metal5 at the signal pads; sign-off version 1.6d counts them as
+before. It stands in signoff/pending as a fault of the check, and
+scripts/check_wire_layers.py stands in for it: every routed signal wire is
+on Metal1 to Metal5. Every own check passes on r09, the floorplan check on
+the placed database too, now that the SRAMs' tie cells are placed in their
+channels (runs/r09_tie_cells.rst).
 
 The RTL is frozen at commit b3ff940 (runs/r06_signoff_open.rst). The four
 cases of the second plan review (doc/design_review.rst, S1 to S4) each have
@@ -59,7 +58,7 @@ size; a run of its own with them found fill and slit faults on r06, which
 r07 mends (runs/r07_extra_rules.rst). The routed database needed no ECO,
 since no check finds a violation on it. doc/verification.rst lists the
 five mutant survivors and why no bench run sees them. The IR maps of both
-workloads are doc/ir_shift.png and doc/ir_func.png (run r07).
+workloads are doc/ir_shift.png and doc/ir_func.png (run r09).
 
 ## Building and testing
 
