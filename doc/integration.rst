@@ -203,7 +203,7 @@ Hand-off views
 --------------
 
 ``make views`` builds the views of the routed chip in ``build/views``. It ran
-on the layouts of runs r06 and r07. Each corner's timing view is written in a session
+on the layouts of runs r06, r07 and r09. Each corner's timing view is written in a session
 of its own, with only that corner's libraries loaded. The kit's extraction
 rules are nominal only, so the three SPEF files hold the same RC, and the
 slow view is timed with nominal wires.

@@ -78,6 +78,7 @@ metal_layers = {
 }
 metal_spacing = 0.45
 metal_width = 1.0
+fill_spacing = 0.42
 
 # TopMetal fill is placed as whole 6 um squares, 3.05 um from TopMetal
 # (TM1Fil.c 3 um) and 4.9 um from TRANS.
@@ -147,6 +148,29 @@ def largest_rectangle(polygon):
     return best
 
 
+def spaced(boxes):
+    # Pieces of one square on both sides of a wire's corner can face each
+    # other diagonally closer than the fill spacing (MFil.b 0.42 um), so the
+    # smaller box of each such pair is dropped. Boxes of different squares
+    # lie at least a grid gap apart.
+    while True:
+        region = db.Region()
+        for box in boxes:
+            region.insert(box)
+        pairs = region.space_check(um(fill_spacing), False, db.Metrics.Euclidian)
+        if pairs.is_empty():
+            return boxes
+        dropped = set()
+        for pair in pairs.each():
+            near = pair.bbox().enlarged(1, 1)
+            facing = [index for index, box in enumerate(boxes) if box.touches(near) and index not in dropped]
+            if len(facing) >= 2:
+                dropped.add(min(facing, key=lambda index: boxes[index].area()))
+        if not dropped:
+            sys.exit(f"fill: {pairs.count()} fill spacing faults that no box explains")
+        boxes = [box for index, box in enumerate(boxes) if index not in dropped]
+
+
 def fill_tile(tile):
     halo = tile.enlarged(um(12.0), um(12.0))
     outside = db.Region(halo) - (fill_area & db.Region(halo))
@@ -171,6 +195,7 @@ def fill_tile(tile):
             box = largest_rectangle(piece)
             if box is not None:
                 boxes.append(box)
+        boxes = spaced(boxes)
         result[(number, 22)] = [(box.left, box.bottom, box.right, box.top) for box in boxes]
 
     for settings in top_metal_layers.values():

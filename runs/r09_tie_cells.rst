@@ -107,3 +107,7 @@ functional VSS drop fell from 8.53 to 4.92 mV. Its worst point is now at
 the clock delay buffers beside the ``clk_core`` pad. We did not locate
 r07's worst point, since its maps were drawn at one scale for the whole
 rail.
+
+A stricter run-time form of the kit's antenna deck, which gives no credit
+to a diffusion that only a higher metal joins, ran on the r09 GDS in 34
+minutes and found no marker in any of its 31 rules.
