@@ -20,7 +20,10 @@ r06    b3ff940  GDS           +0.527    0        +0.098   0         0      0.890
 r07    30f622c  GDS           +0.843    0        +0.054   0         0      0.889
 r08    5433554  sign-off      +0.843    0        +0.054   0         0      0.889
                 (r07 layout)
-r09    f2eb7b3  GDS           +0.250    0        +0.084   0         0      0.886
+r09    f2eb7b3  GDS           +0.250    0        +0.084   0         2      0.886
+                                                                    extra
+r10    ddb674f  sign-off      +0.250    0        +0.084   0         0      0.886
+                (new fill)
 =====  =======  ============  ========  =======  =======  ========  =====  ===============
 
 signoff.csv holds the figures of the last whole sign-off run, written by
@@ -32,9 +35,11 @@ r06_signoff_open.rst, r07_extra_rules.rst, r08_second_review.rst,
 r09_tie_cells.rst. r08 is the
 whole sign-off of the r07 layout again, with the bench runs of the second
 plan review. r09 places the SRAMs' tie cells in their channels, which
-clears the floorplan check's last miss. DRC counts the markers of the
-sign-off's deck, without the kit's extra rules; those found 1,510 markers
-on r06 and none on r07.
+clears the floorplan check's last miss, and r10 signs off r09's layout
+with the fill mended (record in r09_tie_cells.rst). DRC counts the markers
+of the sign-off's deck, without the kit's extra rules; those found 1,510
+markers on r06, none on r07, two fill spacing markers on r09 and none on
+r10.
 r03 only checked the new core size (53% utilization after routing) and was
 not signed off.
 

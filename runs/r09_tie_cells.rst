@@ -111,3 +111,43 @@ rail.
 A stricter run-time form of the kit's antenna deck, which gives no credit
 to a diffusion that only a higher metal joins, ran on the r09 GDS in 34
 minutes and found no marker in any of its 31 rules.
+
+Extra rules and run r10
+-----------------------
+
+The kit's extra rules, in a run-time copy of the configuration with
+``extra_rules = true`` (``--only drc``, 2,985 s), found two markers on the
+r09 GDS:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 2985 s
+         fail rule/M2Fil.b: 2 of 'Min. Metal2:filler space = 0.42' at (1945.92, 1019.34) in usbl_chip
+
+Two pieces of one Metal2 fill square, cut by a wire, faced each other
+diagonally across the wire's corner, 0.14 um apart in x and 0.35 um in y.
+Each piece keeps its largest rectangle, and nothing held the rectangles of
+one square apart. The fill script now drops the smaller box of every pair
+of fill boxes closer than 0.42 um (commit ddb674f). On r09 that removed one
+box of 2 um2 on Metal2 and changed nothing else.
+
+Run r10 is the whole sign-off again on r09's layout with the new GDS
+(commit ddb674f, without ``--record``), and the extra-rules run on that GDS:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1847 s
+   PASS  lvs          27 of 27 items passed, 1844 s
+   OPEN  routing      5 of 6 items passed, 2034 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF OPEN usbl_chip (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, levels, faults
+
+The extra-rules run on r10's GDS (``--only drc``) found no marker:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3582 s
+
+Every recorded figure equalled r09's. The bench's eleven runs took 30.5 s
+in r10's RTL simulation, against 27.9 s in r09. The extra-rules run shared
+the machine with it.

@@ -13,7 +13,9 @@ scan in two staggered shift groups.
 ## Targets and results
 
 Figures are from run r09 (layout and sign-off of commit f2eb7b3) unless
-the row says otherwise. runs/ keeps the records.
+the row says otherwise. Run r10 (commit ddb674f) signed off the same layout
+again with a mended metal fill and reproduced every recorded figure.
+runs/ keeps the records.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -36,9 +38,8 @@ the row says otherwise. runs/ keeps the records.
 
 ## Status
 
-**Not signed off.** The whole sign-off run r09 gave SIGNOFF OPEN: 28
-checks passed (the record check only wrote runs/signoff.csv in this run)
-and `routing` stayed open on its `top_layer` item. That item counts ports as
+**Not signed off.** The whole sign-off run r10 gave SIGNOFF OPEN: 29
+checks passed, the record check among them, and `routing` stayed open on its `top_layer` item. That item counts ports as
 nets, and the chip's ports are its bond pads on TopMetal2, so it finds 42
 nets above Metal5 at the signal pads; sign-off version 1.6d counts them as
 before. It stands in signoff/pending as a fault of the check, and
@@ -55,7 +56,8 @@ simulation, and the bench runs `test=doppler` and `test=hostwrite`
 (runs/r08_second_review.rst). No RTL change was needed. The
 sign-off command leaves the kit's extra DRC rules out for a design of this
 size; a run of its own with them found fill and slit faults on r06, which
-r07 mends (runs/r07_extra_rules.rst). The routed database needed no ECO,
+r07 mends (runs/r07_extra_rules.rst), and two fill spacing faults on r09,
+which r10 mends (runs/r09_tie_cells.rst). The routed database needed no ECO,
 since no check finds a violation on it. doc/verification.rst lists the
 five mutant survivors and why no bench run sees them. The IR maps of both
 workloads are doc/ir_shift.png and doc/ir_func.png (run r09).
