@@ -5,7 +5,7 @@ BUILD_DIR ?= build/layout
 THREADS ?= 8
 
 include tools/synth.mk
-include tools/eqcheck.mk
+include tools/equivalence.mk
 include tools/pnr.mk
 include tools/checks.mk
 include tools/shift_sim.mk
