@@ -97,3 +97,9 @@ load_ff = 5000
 [[goal]]
 figure = "bench_sweep_cycles"
 max = 23500
+
+# OUTLINE
+# Fixed at RTL freeze: 53% utilization of a square 2,030 um core, in a 2,760 um die
+[[goal]]
+figure = "die_area_um2"
+max = 7617600
