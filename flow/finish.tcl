@@ -1,7 +1,7 @@
 set build_dir $::env(BUILD_DIR)
 source [file dirname [info script]]/libraries.tcl
 read_corner_libraries
-read_db $build_dir/7_route.odb
+read_db $build_dir/7_eco.odb
 read_sdc $::env(SDC)
 source $platform_dir/setRC.tcl
 set_propagated_clock [all_clocks]

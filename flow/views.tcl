@@ -19,13 +19,9 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
 # PARASITICS
-# The kit's extraction rules are nominal only, so every corner's SPEF holds
-# the same RC. The sign-off run scales it by 1.12 and 0.88 for its slow and
-# fast corners.
-set rc_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rc_rules
-write_spef $views_dir/usbl_chip_$corner.spef
+# Each corner's SPEF comes from flow/extract.tcl with the sign-off run's
+# scaling (capacitance times 1.12 at the slow corner, 0.88 at the fast one).
+file copy -force $build_dir/8_final_$corner.spef $views_dir/usbl_chip_$corner.spef
 read_spef $views_dir/usbl_chip_$corner.spef
 
 # TIMING VIEW
