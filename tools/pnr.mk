@@ -15,9 +15,9 @@ PNR_ENV := BUILD_DIR=$(abspath $(BUILD_DIR)) NETLIST=$(abspath $(NETLIST)) SDC=$
 KLAYOUT_ENV := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 FLOW_COMMON := flow/libraries.tcl
 
-LAYOUT_STAGES := 1_floorplan 2_macros 3_scan 4_pdn 5_place 6_cts 7_route 8_final
+LAYOUT_STAGES := 1_floorplan 2_macros 3_scan 4_pdn 5_place 6_cts 7_route 7_eco 8_final
 
-.PHONY: floorplan macros scan pdn place cts route finish gds picture layout layout-clean FORCE
+.PHONY: floorplan macros scan pdn place cts route eco finish gds picture timing-report layout layout-clean FORCE
 FORCE:
 
 floorplan: $(BUILD_DIR)/1_floorplan.odb
@@ -27,10 +27,12 @@ pdn: $(BUILD_DIR)/4_pdn.odb
 place: $(BUILD_DIR)/5_place.odb
 cts: $(BUILD_DIR)/6_cts.odb
 route: $(BUILD_DIR)/7_route.odb
+eco: $(BUILD_DIR)/7_eco.odb
 finish: $(BUILD_DIR)/8_final.odb
 gds: $(BUILD_DIR)/usbl_chip.gds
 picture: $(BUILD_DIR)/usbl_chip.png
-layout: gds picture
+timing-report: $(BUILD_DIR)/8_final_timing.rpt
+layout: gds picture timing-report
 
 # STAGE INPUTS
 # A stage runs again only when the content of one of its inputs changes: the
@@ -46,11 +48,14 @@ STAGE_INPUTS_4_pdn = $(BUILD_DIR)/3_scan.odb $(FLOW_COMMON) flow/pdn.tcl
 STAGE_INPUTS_5_place = $(BUILD_DIR)/4_pdn.odb $(SDC) $(FLOW_COMMON) flow/place.tcl $(wildcard flow/scan_*.tcl)
 STAGE_INPUTS_6_cts = $(BUILD_DIR)/5_place.odb $(SDC) $(MODE_SDC) $(FLOW_COMMON) flow/cts.tcl flow/clock_balance.tcl flow/modes.tcl
 STAGE_INPUTS_7_route = $(BUILD_DIR)/6_cts.odb $(SDC) $(MODE_SDC) $(FLOW_COMMON) flow/route.tcl flow/modes.tcl
-STAGE_INPUTS_8_final = $(BUILD_DIR)/7_route.odb $(SDC) $(FLOW_COMMON) flow/finish.tcl
+STAGE_INPUTS_7_eco = $(BUILD_DIR)/7_route.odb $(BUILD_DIR)/7_route_slow.spef $(BUILD_DIR)/7_route_fast.spef \
+  $(SDC) $(MODE_SDC) $(FLOW_COMMON) flow/eco.tcl flow/timing_report.tcl flow/modes.tcl
+STAGE_INPUTS_8_final = $(BUILD_DIR)/7_eco.odb $(SDC) $(FLOW_COMMON) flow/finish.tcl
 
 $(foreach stage,$(LAYOUT_STAGES),$(eval $(BUILD_DIR)/$(stage).sha256: $(STAGE_INPUTS_$(stage))))
 
 STAGE_SETTINGS_3_scan = SCAN=$(SCAN)
+STAGE_ENV_7_eco = SPEF_SLOW=$(abspath $(BUILD_DIR))/7_route_slow.spef SPEF_FAST=$(abspath $(BUILD_DIR))/7_route_fast.spef
 STAGE_SETTINGS_5_place = SCAN=$(SCAN)
 
 $(BUILD_DIR)/%.sha256: FORCE
@@ -63,7 +68,7 @@ $(BUILD_DIR)/%.sha256: FORCE
 # prints the end of its log.
 define layout_stage
 $(BUILD_DIR)/$(1).odb: $(BUILD_DIR)/$(1).sha256
-	$(PNR_ENV) $(PNR) -log $(BUILD_DIR)/$(1).log flow/$(2).tcl > /dev/null \
+	$(PNR_ENV) $(STAGE_ENV_$(1)) $(PNR) -log $(BUILD_DIR)/$(1).log flow/$(2).tcl > /dev/null \
 	  || { tail -30 $(BUILD_DIR)/$(1).log; exit 1; }
 	@test -f $$@
 endef
@@ -75,12 +80,35 @@ $(eval $(call layout_stage,4_pdn,pdn))
 $(eval $(call layout_stage,5_place,place))
 $(eval $(call layout_stage,6_cts,cts))
 $(eval $(call layout_stage,7_route,route))
+$(eval $(call layout_stage,7_eco,eco))
 $(eval $(call layout_stage,8_final,finish))
 
 # The final stage writes its DEF and netlist together with its database. The
 # empty recipe makes make read their dates again after the stage, so that the
 # GDS follows a new DEF.
 $(BUILD_DIR)/8_final.def $(BUILD_DIR)/8_final.v: $(BUILD_DIR)/8_final.odb ;
+
+# EXTRACTION
+# OpenROAD extracts a routed stage's DEF the way the sign-off run does, for the
+# ECO stage, the final timing report and the views. The router's own
+# extraction counts the pad cells' pin shapes as wire, about 1.5 pF on every
+# pad net, which the pads' Liberty capacitance already holds.
+$(BUILD_DIR)/7_route.def: $(BUILD_DIR)/7_route.odb
+	echo 'read_db $(abspath $<); write_def $(abspath $@)' > $(BUILD_DIR)/7_route_def.tcl
+	$(PNR) $(BUILD_DIR)/7_route_def.tcl > $(BUILD_DIR)/7_route_def.log 2>&1
+
+$(BUILD_DIR)/%_slow.spef $(BUILD_DIR)/%_fast.spef $(BUILD_DIR)/%_typ.spef: $(BUILD_DIR)/%.def flow/extract.tcl
+	EXTRACT_DEF=$(abspath $<) EXTRACT_PREFIX=$(abspath $(BUILD_DIR))/$* \
+	  openroad -no_init -exit -threads $(THREADS) flow/extract.tcl > $(BUILD_DIR)/$*_extract.log 2>&1 \
+	  || { tail -20 $(BUILD_DIR)/$*_extract.log; exit 1; }
+
+# FINAL TIMING REPORT
+$(BUILD_DIR)/8_final_timing.rpt: $(BUILD_DIR)/8_final.odb $(BUILD_DIR)/8_final_slow.spef $(BUILD_DIR)/8_final_fast.spef \
+  $(SDC) $(MODE_SDC) $(FLOW_COMMON) flow/timing.tcl flow/timing_report.tcl flow/modes.tcl
+	$(PNR_ENV) TIMING_DB=$(abspath $<) SPEF_SLOW=$(abspath $(BUILD_DIR))/8_final_slow.spef \
+	  SPEF_FAST=$(abspath $(BUILD_DIR))/8_final_fast.spef $(PNR) -log $@.log flow/timing.tcl > /dev/null \
+	  || { tail -20 $@.log; exit 1; }
+	grep -v '^\[\|^read ' $@.log > $@
 
 # GDS
 # KLayout streams the routed DEF with the cells' layouts, then adds the kit's
