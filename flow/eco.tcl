@@ -23,12 +23,6 @@ lassign [report_scene_slack before] worst_setup worst_hold
 set setup_margin 0.3
 set hold_margin 0.1
 set block [ord::get_db_block]
-if {$worst_setup >= $setup_margin && $worst_hold >= $hold_margin} {
-  puts "eco: no slack below the margins, the routed database is written unchanged"
-  write_def $build_dir/7_eco.def
-  write_db $build_dir/7_eco.odb
-  exit
-}
 
 # CELLS AND CONNECTIONS BEFORE
 # A net is rerouted when a pin on it is new, removed or of a resized cell.
@@ -52,8 +46,13 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIR
+# Slew and capacitance are repaired first, on the extracted wires, then
+# setup and hold if either is below its margin.
 global_route -start_incremental
-repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
+repair_design
+if {$worst_setup < $setup_margin || $worst_hold < $hold_margin} {
+  repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
+}
 
 # CHANGED CELLS
 set added {}
@@ -72,6 +71,16 @@ dict for {name master} $masters_before {
   if {[$block findInst $name] eq "NULL"} {
     incr removed
   }
+}
+
+# NOTHING CHANGED
+# The routed database is copied, since the repairs take the wires off every
+# net that they try.
+if {[llength $added] == 0 && $removed == 0} {
+  puts "eco: no cell changed, the routed database is kept as it is"
+  file copy -force $build_dir/7_route.odb $build_dir/7_eco.odb
+  file copy -force $build_dir/7_route.def $build_dir/7_eco.def
+  exit
 }
 
 # ROOM FOR THE CHANGED CELLS
