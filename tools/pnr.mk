@@ -48,7 +48,7 @@ STAGE_INPUTS_4_pdn = $(BUILD_DIR)/3_scan.odb $(FLOW_COMMON) flow/pdn.tcl
 STAGE_INPUTS_5_place = $(BUILD_DIR)/4_pdn.odb $(SDC) $(FLOW_COMMON) flow/place.tcl $(wildcard flow/scan_*.tcl)
 STAGE_INPUTS_6_cts = $(BUILD_DIR)/5_place.odb $(SDC) $(MODE_SDC) $(FLOW_COMMON) flow/cts.tcl flow/clock_balance.tcl flow/modes.tcl
 STAGE_INPUTS_7_route = $(BUILD_DIR)/6_cts.odb $(SDC) $(MODE_SDC) $(FLOW_COMMON) flow/route.tcl flow/modes.tcl
-STAGE_INPUTS_7_eco = $(BUILD_DIR)/7_route.odb $(BUILD_DIR)/7_route_slow.spef $(BUILD_DIR)/7_route_fast.spef \
+STAGE_INPUTS_7_eco = $(BUILD_DIR)/7_route.odb $(BUILD_DIR)/7_route.def $(BUILD_DIR)/7_route_slow.spef $(BUILD_DIR)/7_route_fast.spef \
   $(SDC) $(MODE_SDC) $(FLOW_COMMON) flow/eco.tcl flow/timing_report.tcl flow/modes.tcl
 STAGE_INPUTS_8_final = $(BUILD_DIR)/7_eco.odb $(SDC) $(FLOW_COMMON) flow/finish.tcl
 
