@@ -39,8 +39,10 @@ bench:
 # with the fault of its case: a host write to history granted inside a job
 # (hostwrite), no per-chip carrier step (doppler), and a host request that
 # waits for a Kalman update while a new frame may replace it (hostwrite).
-# Each must end in BENCH FAIL with the given message.
-BENCH_BAD := bench-bad-host-during-job bench-bad-no-chip-step bench-bad-replaced-request
+# The SPI hold check gets spi_miso straight from the shift register, without
+# its output latch, so each bit changes at the host's sampling edge
+# (registers). Each must end in BENCH FAIL with the given message.
+BENCH_BAD := bench-bad-host-during-job bench-bad-no-chip-step bench-bad-replaced-request bench-bad-spi-hold
 .PHONY: bench-bad-input $(BENCH_BAD)
 bench-bad-input: $(BENCH_BAD)
 
@@ -56,6 +58,10 @@ bench-bad-replaced-request:
 	scripts/bench_bad_input.sh replaced_request hostwrite "BENCH FAIL .*entry at 2068 read" \
 	  rtl/control.v 's/ \& ~state_host_request \& ~history_host_request;/ \& ~history_host_request;/' \
 	  rtl/state_store.v 's/assign host_grant = host_request \& ~host_pending \& ~held \& ~engine_request;/assign host_grant = host_request \& ~host_pending \& ~held \& ~engine_request \& (owner == OWNER_KALMAN);/'
+
+bench-bad-spi-hold:
+	scripts/bench_bad_input.sh spi_hold registers "BENCH FAIL .*spi_miso changes within 2 ns after edge" \
+	  rtl/spi_slave.v 's/\.q(spi_miso)/.q()/; s/^  assign spi_miso_en = ~spi_cs_n;/  assign spi_miso = miso_shift[31];\n&/'
 
 # The committed cases must be what the model writes.
 .PHONY: cases-check

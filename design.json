@@ -7,6 +7,7 @@
     "rtl/clock_gate.v",
     "rtl/clock_mux.v",
     "rtl/clock_inverter.v",
+    "rtl/latch_low.v",
     "rtl/sync_2ff.v",
     "rtl/reset_sync.v",
     "rtl/reset_mux.v",

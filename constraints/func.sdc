@@ -26,7 +26,11 @@ set_output_delay -clock adc_clk -min 0.0 $adc_outputs
 set_input_delay -clock spi_clk -max 40.0 [get_ports spi_mosi]
 set_input_delay -clock spi_clk -min 40.0 [get_ports spi_mosi]
 set_output_delay -clock spi_clk -max 40.0 [get_ports spi_miso]
-set_output_delay -clock spi_clk -min 40.0 [get_ports spi_miso]
+
+# spi_miso changes after the falling edge, and the host samples it at the
+# rising edge. The minimum delay checks 10 ns of hold at the host after that
+# edge, which covers the hold of common mode 0 hosts and board skew.
+set_output_delay -clock spi_clk -min -10.0 [get_ports spi_miso]
 
 # INTERRUPT AND TRANSMIT KEYS
 # Valid within 10 ns of the clk_core pad edge that launched them

@@ -25,7 +25,7 @@ adc_gain[3:0]   out   adc_clk    ``ADC_GAIN`` register
 spi_sclk        in    own        SPI clock, mode 0, up to 10 MHz, runs only inside frames
 spi_cs_n        in    async      SPI select, active low
 spi_mosi        in    spi_sclk   sampled on the rising edge
-spi_miso        out   spi_sclk   changes after the rising edge before the one that samples it, high impedance while spi_cs_n is high
+spi_miso        out   spi_sclk   changes after the falling edge, sampled at the next rising edge, high impedance while spi_cs_n is high
 irq             out   clk_core   level, ``STATUS & IRQ_MASK`` not zero
 sync_in         in    async      transmit sync, synchronized by two flops
 tx_key[1:0]     out   clk_core   transmit key pulses
@@ -58,13 +58,13 @@ A write is requested at the 48th rising edge, a read at the 16th. Clocks after
 the last bit are ignored until ``spi_cs_n`` rises. A rise of ``spi_cs_n`` before
 the 48th edge of a write drops the write. A read aborted after the 16th edge has
 still been performed, which only matters for the high-word hold of the 64-bit
-windows. ``spi_miso`` is driven while ``spi_cs_n`` is low. Each bit appears
-after the rising edge before the one at which the host samples it, which any
-mode 0 host reads like a bit that changes on the falling edge. During the turnaround it is 0, except the 8th turnaround bit,
-which is 1 when the core was in reset and the read was refused; the data is
-then zero. ``spi_cs_n`` stays high for at least 100 ns between frames. A
-request is finished long before the next frame's request, which comes 16
-edges (1.6 us) into that frame at the earliest.
+windows. ``spi_miso`` is driven while ``spi_cs_n`` is low. As in SPI mode 0,
+each bit changes after a falling edge of ``spi_sclk`` and the host samples it
+at the next rising edge. During the turnaround it is 0, except the 8th
+turnaround bit, which is 1 when the core was in reset and the read was
+refused; the data is then zero. ``spi_cs_n`` stays high for at least 100 ns
+between frames. A request is finished long before the next frame's request,
+which comes 16 edges (1.6 us) into that frame at the earliest.
 
 The turnaround of 800 ns (94 core cycles) covers the request crossing into the
 core (3 cycles), the wait for the memory (at most 60 cycles for the state store
@@ -163,7 +163,8 @@ entry, update far off                       store is free, not at the entry's up
 Resets
 ------
 
-``rst_n`` resets everything. A soft reset (``CTRL.soft_reset``) resets the core
+``rst_n`` resets everything, and while it is low ``spi_miso`` is 0 whenever
+``spi_cs_n`` is low. A soft reset (``CTRL.soft_reset``) resets the core
 domain alone for 16 core cycles: registers, correlator, history, loop and
 filter engines and the sample timeline. It keeps the SRAM contents, the ADC
 domain and the SPI slave. While it lasts, SPI writes are dropped and reads

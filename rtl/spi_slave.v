@@ -118,10 +118,17 @@ module spi_slave (
   end
 
   // MISO OUTPUT
-  // Each bit leaves on the rising edge before the one that samples it, which
-  // gives the host a whole period of setup and keeps every SPI register on
-  // one clock edge, in test mode too.
-  assign spi_miso = miso_shift[31];
+  // A latch that is open while spi_sclk is low passes each bit at the falling
+  // edge, so the host keeps half a period of hold after the rising edge at
+  // which it samples. The shift register stays on the rising edge, in test
+  // mode too.
+  latch_low u_miso_latch (
+    .clk(clk),
+    .rst_n(frame_reset_n),
+    .d(miso_shift[31]),
+    .q(spi_miso)
+  );
+
   assign spi_miso_en = ~spi_cs_n;
 
 endmodule

@@ -86,7 +86,7 @@ reason = "In test mode the functional inputs are changed only while the scan clo
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
-to = ["u_core.u_spi_slave.edge_count*", "u_core.u_spi_slave.mosi_shift*", "u_core.u_spi_slave.reset_flag*", "u_core.u_spi_slave.miso_shift*"]
+to = ["u_core.u_spi_slave.edge_count*", "u_core.u_spi_slave.mosi_shift*", "u_core.u_spi_slave.reset_flag*", "u_core.u_spi_slave.miso_shift*", "u_core.u_spi_slave.u_miso_latch*"]
 reason = "rst_n clears the SPI frame logic together with spi_cs_n. The host holds spi_cs_n high until rst_n has risen, so the frame logic is released by spi_cs_n with spi_sclk idle."
 
 [[crossing]]
@@ -156,6 +156,11 @@ reason = "Scan flops, chains and lockup latches are added in the layout. The com
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "Lockup latches (sg13g2_dllrq_1) at the end of chains that end in group B and where a chain changes clock tree inside a group."
+
+[[allow]]
+what = "latch"
+names = ["u_core.u_spi_slave.u_miso_latch*"]
+reason = "The spi_miso output latch, open while spi_sclk is low, so that each bit changes after the falling edge and the host has half a period of hold."
 
 # POWER
 # Feed points where each finger of the six VDD and six VSS pads' straps

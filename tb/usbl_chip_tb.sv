@@ -230,6 +230,7 @@ module usbl_chip_tb;
     logic [47:0] out_bits;
     logic [39:0] in_bits;
     logic        value;
+    logic        held;
     bit          driven;
     integer      edges;
     integer      number;
@@ -263,7 +264,20 @@ module usbl_chip_tb;
         spi_request_time = $realtime;
         -> spi_request;
       end
-      #(SPI_HALF);
+
+      // miso holds the sampled bit until the falling edge
+      if (read && number >= 17 && number <= 56) begin
+        #1.0;
+        probe_miso(held, driven);
+        check_quiet(driven && held === value,
+                    $sformatf("spi_miso changes within 2 ns after edge %0d of a read of 0x%04h", number, address));
+        #(SPI_HALF - 4.0);
+        probe_miso(held, driven);
+        check_quiet(driven && (held === value || !rst_n),
+                    $sformatf("spi_miso changes before the falling edge after edge %0d of a read of 0x%04h", number, address));
+        #1.0;
+      end else
+        #(SPI_HALF);
       spi_sclk = 1'b0;
     end
     #10;
@@ -1063,6 +1077,7 @@ module usbl_chip_tb;
     integer      edges;
     integer      high_cycles;
     integer      frame_cycles;
+    logic        miso_level;
 
     // chip reset in mid-traffic, then a read at once
     setup_traffic(32'hA5A50001);
@@ -1113,6 +1128,28 @@ module usbl_chip_tb;
     check(value == 32'h0 && turnaround == 8'h00,
           $sformatf("first frame after rst_n, a read of KEY0_OFFSET: 0x%08h turnaround 0x%02h", value, turnaround));
     check_registers_after_reset("first frame after rst_n a read", 32'h0);
+
+    // chip reset in the high half of a read bit that is 1 (bit 30 of ID)
+    fork
+      spi_read_flag(ADDRESS_ID, value, turnaround);
+      begin
+        wait_spi_edge(26);
+        #10;
+        miso_level = spi_miso;
+        chip_reset_assert;
+        #2;
+        check(miso_level === 1'b1 && spi_miso === 1'b0,
+              $sformatf("rst_n in the high half after edge 26 of a read of ID: spi_miso %b before, %b 2 ns after, expected 1 then 0",
+                        miso_level, spi_miso));
+      end
+    join
+    core_cycles(4);
+    #2;
+    chip_reset_release;
+    #5;
+    spi_read_flag(ADDRESS_ID, value, turnaround);
+    check(value == ID_VALUE && turnaround == 8'h00,
+          $sformatf("first frame after rst_n in a read, a read of ID: 0x%08h turnaround 0x%02h", value, turnaround));
 
     // soft reset with the request toggle at 0 and at 1
     for (parity = 0; parity < 2; parity = parity + 1) begin

@@ -38,3 +38,11 @@ endmodule
 module sg13g2_mux2_2 (output wire X, input wire A0, input wire A1, input wire S);
   assign X = S ? A1 : A0;
 endmodule
+
+module sg13g2_dllrq_1 (output reg Q, input wire D, input wire GATE_N, input wire RESET_B);
+  always @*
+    if (!RESET_B)
+      Q = 1'b0;
+    else if (!GATE_N)
+      Q = D;
+endmodule
