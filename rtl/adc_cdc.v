@@ -9,6 +9,7 @@ module adc_cdc (
   input  wire         rst_por_n,
   input  wire         soft_reset_active,
   input  wire         adc_reset,
+  input  wire         test_enable,
   output reg          frame_valid,
   output reg  [127:0] frame_samples,
   output reg          frame_error
@@ -26,11 +27,22 @@ module adc_cdc (
   reg [7:0]   watchdog_count;
 
   // ADC SIDE
-  always @(posedge clk_adc or negedge rst_adc_por_n) begin
+  // The hold register is written once a frame, so it takes a clock gated by
+  // the load.
+  wire load_clock;
+
+  clock_gate u_load_gate (
+    .clk(clk_adc),
+    .enable(load),
+    .test_enable(test_enable),
+    .gated_clk(load_clock)
+  );
+
+  always @(posedge load_clock or negedge rst_adc_por_n) begin
     if (!rst_adc_por_n) begin
       hold <= 128'd0;
       frame_toggle <= 1'b0;
-    end else if (load) begin
+    end else begin
       hold <= samples;
       frame_toggle <= ~frame_toggle;
     end
@@ -70,15 +82,29 @@ module adc_cdc (
   end
 
   // FRAME COPY
+  // The copy is taken once a frame, on a clock gated by the new frame.
+  wire copy_clock;
+
+  clock_gate u_copy_gate (
+    .clk(clk),
+    .enable(new_frame),
+    .test_enable(test_enable),
+    .gated_clk(copy_clock)
+  );
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_valid <= 1'b0;
-      frame_samples <= 128'd0;
     end else begin
       frame_valid <= new_frame;
-      if (new_frame) begin
-        frame_samples <= hold;
-      end
+    end
+  end
+
+  always @(posedge copy_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_samples <= 128'd0;
+    end else begin
+      frame_samples <= hold;
     end
   end
 

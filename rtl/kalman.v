@@ -2,6 +2,7 @@
 module kalman (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        test_enable,
   input  wire [11:0] track_en,
   input  wire [15:0] gain_kr,
   input  wire [15:0] gain_kv,
@@ -124,15 +125,6 @@ module kalman (
       state_lock <= 1'b0;
       state_write <= 1'b0;
       state_address <= 9'd0;
-      state_write_data <= 64'd0;
-      predicted_range <= 32'd0;
-      velocity <= 32'd0;
-      array_phase <= 32'd0;
-      bearing <= 32'd0;
-      range_next <= 32'd0;
-      bearing_next <= 32'd0;
-      multiplier_a <= 32'd0;
-      multiplier_b <= 16'd0;
       kalman_done <= 1'b0;
     end else begin
       kalman_done <= 1'b0;
@@ -154,50 +146,21 @@ module kalman (
             state_address <= offset_word;
           end
           4'd2: begin
-            // filter word 0 {v, r}
             state_request <= 1'b0;
-            if (state_read_valid) begin
-              predicted_range <= state_read_data[31:0] + state_read_data[63:32];
-              velocity <= state_read_data[63:32];
-            end
-          end
-          4'd3: begin
-            // filter word 1 {A, b}
-            if (state_read_valid) begin
-              array_phase <= state_read_data[63:32];
-              bearing <= state_read_data[31:0];
-              multiplier_a <= {{16{bearing_difference[15]}}, bearing_difference};
-              multiplier_b <= gain_kb;
-            end
-          end
-          4'd4: begin
-            // loop word 1 of element 0, code offset in the high half
-            if (state_read_valid) begin
-              multiplier_a <= {{16{range_residual[15]}}, range_residual};
-              multiplier_b <= gain_kr;
-            end
-          end
-          4'd5: begin
-            multiplier_b <= gain_kv;
           end
           4'd6: begin
-            bearing_next <= bearing + product;
             copy <= window_open & track_en_wide[transponder] & ~copied_wide[transponder];
             state_request <= 1'b1;
             state_write <= 1'b1;
             state_address <= filter_word_1;
-            state_write_data <= {array_phase, bearing + product};
           end
           4'd7: begin
-            range_next <= predicted_range + product;
             state_address <= results_word_1;
-            state_write_data <= {32'd0, bearing_next};
             state_request <= copy;
           end
           4'd8: begin
             state_request <= 1'b1;
             state_address <= filter_word_0;
-            state_write_data <= {velocity_next, range_next};
           end
           4'd9: begin
             state_address <= results_word_0;
@@ -223,6 +186,74 @@ module kalman (
           end
         endcase
       end
+    end
+  end
+
+  // FILTER DATA
+  // The filter registers change only in sequence steps, which take a few
+  // cycles of each update, so they run on a clock gated by the advance.
+  wire data_clock;
+
+  clock_gate u_data_gate (
+    .clk(clk),
+    .enable(sequence_advance),
+    .test_enable(test_enable),
+    .gated_clk(data_clock)
+  );
+
+  always @(posedge data_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      state_write_data <= 64'd0;
+      predicted_range <= 32'd0;
+      velocity <= 32'd0;
+      array_phase <= 32'd0;
+      bearing <= 32'd0;
+      range_next <= 32'd0;
+      bearing_next <= 32'd0;
+      multiplier_a <= 32'd0;
+      multiplier_b <= 16'd0;
+    end else begin
+      case (sequence_step)
+        4'd2: begin
+          // filter word 0 {v, r}
+          if (state_read_valid) begin
+            predicted_range <= state_read_data[31:0] + state_read_data[63:32];
+            velocity <= state_read_data[63:32];
+          end
+        end
+        4'd3: begin
+          // filter word 1 {A, b}
+          if (state_read_valid) begin
+            array_phase <= state_read_data[63:32];
+            bearing <= state_read_data[31:0];
+            multiplier_a <= {{16{bearing_difference[15]}}, bearing_difference};
+            multiplier_b <= gain_kb;
+          end
+        end
+        4'd4: begin
+          // loop word 1 of element 0, code offset in the high half
+          if (state_read_valid) begin
+            multiplier_a <= {{16{range_residual[15]}}, range_residual};
+            multiplier_b <= gain_kr;
+          end
+        end
+        4'd5: begin
+          multiplier_b <= gain_kv;
+        end
+        4'd6: begin
+          bearing_next <= bearing + product;
+          state_write_data <= {array_phase, bearing + product};
+        end
+        4'd7: begin
+          range_next <= predicted_range + product;
+          state_write_data <= {32'd0, bearing_next};
+        end
+        4'd8: begin
+          state_write_data <= {velocity_next, range_next};
+        end
+        default: begin
+        end
+      endcase
     end
   end
 

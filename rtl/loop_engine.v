@@ -4,6 +4,7 @@ module loop_engine #(
 ) (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        test_enable,
   input  wire [4:0]  pll_shift,
   input  wire [15:0] gain_kp,
   input  wire [15:0] gain_ki,
@@ -73,6 +74,18 @@ module loop_engine #(
   assign chip_ahead = {1'b0, chip} + 10'd2;
   assign tag_chip = (chip_ahead >= 10'd511) ? chip_ahead[1:0] + 2'd1 : chip_ahead[1:0];
 
+  // BUSY CLOCK
+  // The tap error and state store registers change only while an update
+  // runs, a few percent of the cycles, so they take a clock gated by busy.
+  wire busy_clock;
+
+  clock_gate u_busy_gate (
+    .clk(clk),
+    .enable(busy),
+    .test_enable(test_enable),
+    .gated_clk(busy_clock)
+  );
+
   // MULTIPLIER
   reg  [31:0] multiplier_a;
   reg  [15:0] multiplier_b;
@@ -120,7 +133,7 @@ module loop_engine #(
   assign negative_threshold = 34'd0 - threshold;
   assign code_error_overflow = (code_error[33:31] != {3{code_error[33]}});
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge busy_clock or negedge rst_n) begin
     if (!rst_n) begin
       magnitude_i <= 32'd0;
       magnitude_q <= 32'd0;
@@ -134,7 +147,7 @@ module loop_engine #(
       code_error_limited <= 32'd0;
       phase_gain <= 32'd0;
       frequency_gain <= 32'd0;
-    end else if (busy) begin
+    end else begin
       // magnitudes of the early and late taps
       if (tap_read_valid && ((step == STEP_EARLY_DATA) || (step == STEP_LATE_DATA))) begin
         magnitude_i <= tap_i[31] ? 32'd0 - tap_i : tap_i;
@@ -237,7 +250,7 @@ module loop_engine #(
   assign {array_difference, array_fraction_unused} = phase_difference - product;
   assign code_offset_next = code_offset + {{30{delta[1]}}, delta};
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge busy_clock or negedge rst_n) begin
     if (!rst_n) begin
       sequence_step <= 4'd0;
       state_request <= 1'b0;
@@ -263,15 +276,15 @@ module loop_engine #(
       adjust_valid <= 1'b0;
 
       // multiplier operands for the carrier gains
-      if (busy && (step == STEP_PHASE_ERROR)) begin
+      if (step == STEP_PHASE_ERROR) begin
         multiplier_a <= {{16{limited_error[15]}}, limited_error};
         multiplier_b <= gain_kp;
       end
-      if (busy && (step == STEP_FREQUENCY_GAIN)) begin
+      if (step == STEP_FREQUENCY_GAIN) begin
         multiplier_b <= gain_ki;
       end
 
-      if (busy && (step == STEP_LATE_DATA) && (sequence_step == 4'd0) && !state_request) begin
+      if ((step == STEP_LATE_DATA) && (sequence_step == 4'd0) && !state_request) begin
         state_request <= 1'b1;
         state_lock <= 1'b1;
         state_write <= 1'b0;

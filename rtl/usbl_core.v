@@ -225,6 +225,7 @@ module usbl_core #(
     .rst_por_n(rst_por_b_n),
     .soft_reset_active(soft_reset_active),
     .adc_reset(adc_reset),
+    .test_enable(scan_en_b),
     .frame_valid(frame_valid),
     .frame_samples(frame_samples),
     .frame_error(frame_error)
@@ -362,6 +363,7 @@ module usbl_core #(
   ) u_loop_engine (
     .clk(clk_b),
     .rst_n(rst_b_n),
+    .test_enable(scan_en_b),
     .pll_shift(pll_shift),
     .gain_kp(gain_kp),
     .gain_ki(gain_ki),
@@ -392,6 +394,7 @@ module usbl_core #(
   kalman u_kalman (
     .clk(clk_b),
     .rst_n(rst_b_n),
+    .test_enable(scan_en_b),
     .track_en(track_en),
     .gain_kr(gain_kr),
     .gain_kv(gain_kv),

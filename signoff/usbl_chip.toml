@@ -192,11 +192,6 @@ text = ["if (state_read_valid) begin"]
 reason = "The Kalman unit holds the state store lock from its first grant, so the words read in steps 0 to 2 always return in steps 2 to 4."
 
 [[coverage.exclude]]
-module = "kalman"
-text = ["default: begin"]
-reason = "The update sequence ends in step 9 or 10 and restarts at 0, so step values 11 to 15 never occur."
-
-[[coverage.exclude]]
 module = "sincos"
 text = ["default: quarter_wave = 11'd0;"]
 reason = "The table index is a[5:0] or 64 - a[5:0], so it never exceeds 64."
