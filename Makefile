@@ -90,14 +90,14 @@ signoff-run: gds
 # extracted, so they run after it.
 SIGNOFF_SPEF := $(SIGNOFF_OUT)/usbl_chip/parasitics
 own-checks: gds
-	$(MAKE) shift-sim reset-sim checks check-wire-layers \
+	$(MAKE) shift-sim reset-sim checks check-wire-layers spi-output-hold clock-gating \
 	  SHIFT_DB=$(BUILD_DIR)/8_final.odb CLOCK_DB=$(BUILD_DIR)/8_final.odb \
 	  HOLD_DB=$(BUILD_DIR)/8_final.odb IR_DB=$(BUILD_DIR)/8_final.odb \
 	  SPEF_SLOW=$(SIGNOFF_SPEF)/slow_1p08V_125C.spef SPEF_FAST=$(SIGNOFF_SPEF)/fast_1p32V_m40C.spef \
 	  SPEF_TYPICAL=$(SIGNOFF_SPEF)/typ_1p20V_25C.spef
 
 signoff: gds
-	$(MAKE) signoff-run own-checks -k
+	$(MAKE) signoff-run own-checks timing-report -k
 
 # WIRE LAYERS
 # Sign-off's top_layer item also counts the pad cells' and bond pads' own
@@ -109,6 +109,15 @@ check-wire-layers: $(BUILD_DIR)/8_final.def
 check-wire-layers-bad-input:
 	! python3 scripts/check_wire_layers.py tests/cases/bad_layout/top_metal_wire.def
 
+# CLOCK GATING
+# Share of registers behind a clock gate, per unit of the routed netlist.
+.PHONY: clock-gating clock-gating-bad-input
+clock-gating:
+	python3 scripts/clock_gating.py $(BUILD_DIR)/8_final.v
+
+clock-gating-bad-input:
+	! python3 scripts/clock_gating.py tests/cases/bad_layout/clock_pin_missing.v
+
 # FEED POINTS
 # The supply feed points of the sign-off configuration, one at each core
 # supply pad, printed from the grid stage.
@@ -119,7 +128,7 @@ power-sources: $(BUILD_DIR)/4_pdn.odb
 # HAND-OFF VIEWS
 # GDS, LEF, Liberty per corner, netlist, SPEF and SDC of the routed chip.
 VIEWS_DIR ?= build/views
-views: gds
+views: gds $(foreach corner,slow typ fast,$(BUILD_DIR)/8_final_$(corner).spef)
 	mkdir -p $(VIEWS_DIR)
 	cp $(BUILD_DIR)/usbl_chip.gds $(BUILD_DIR)/8_final.def $(BUILD_DIR)/scan_chains.txt $(VIEWS_DIR)/
 	cp $(BUILD_DIR)/8_final.v $(VIEWS_DIR)/usbl_chip.v
