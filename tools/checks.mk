@@ -72,6 +72,15 @@ check-ir-shift check-ir-func: check-ir-%:
 	  OUT_DIR=$(CHECKS_DIR)/ir ACTIVITY=$(IR_ACTIVITY) ACTIVITY_SCOPE=$(IR_SCOPE) \
 	  DEFAULT_ACTIVITY=$(IR_DEFAULT_ACTIVITY) $(CHECK_PNR) scripts/check_ir.tcl,$(CHECKS_DIR)/ir_$*.log,Static IR drop)
 
+# SPI OUTPUT HOLD
+# The shortest delay from the spi_sclk pad to the spi_miso pad at the fast
+# corner, which the host sees as output hold. It is a figure for the
+# interface notes; sign-off's output_hold item checks the SDC's 10 ns.
+.PHONY: spi-output-hold
+spi-output-hold:
+	@test -f "$(SPEF_FAST)" || { echo "spi-output-hold: give SPEF_FAST"; exit 1; }
+	@$(call run_check,HOLD_DB=$(HOLD_DB) SPEF_FAST=$(SPEF_FAST) SDC=constraints/func.sdc $(CHECK_PNR) scripts/spi_output_hold.tcl,$(CHECKS_DIR)/spi_output_hold.log,Startpoint)
+
 # BAD INPUTS
 # Each check must fail on a spoiled copy of its input, with a FAIL row for
 # the spoiled item: a skewed clock pin, hold cells over the limit, a turned
