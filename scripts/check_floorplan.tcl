@@ -436,7 +436,8 @@ row "chain flops not in database" "[llength $unknown] [lrange $unknown 0 0]" 0 [
 # CHAIN WIRING
 # Each chain is traced in the database from its scan_in pad to its scan_out
 # pad, through buffers and inverters, and must meet the elements of the
-# definition in order.
+# definition in order. Of the latches only the lockup latches are chain
+# elements, since the spi_miso output latch also hangs on a chain's net.
 proc instance_name {inst} {
   return [string map {\\ {}} [$inst getName]]
 }
@@ -461,7 +462,7 @@ proc chain_sinks {net} {
       set pin [[$iterm getMTerm] getName]
       if {[string match sg13g2_sdfrbp* $master] && $pin eq "SCD"} {
         lappend found [list [instance_name $inst] Q]
-      } elseif {[string match sg13g2_dllrq* $master] && $pin eq "D"} {
+      } elseif {[string match sg13g2_dllrq* $master] && $pin eq "D" && [string match scan_lockup_* [instance_name $inst]]} {
         lappend found [list [instance_name $inst] Q]
       } elseif {[string match u_pad_scan_out_* [$inst getName]] && $pin eq "c2p"} {
         lappend found [list pad:[$inst getName] ""]
