@@ -83,8 +83,9 @@ $(BUILD_DIR)/5_place.def: $(BUILD_DIR)/5_place.odb
 # The whole chip from a clean checkout: synthesis, layout, GDS, then the
 # sign-off command and the project's own checks of the targets it does not
 # measure.
+SIGNOFF_FLAGS ?=
 signoff-run: gds
-	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 
 # The clock and IR checks take the parasitics that the sign-off run
 # extracted, so they run after it.

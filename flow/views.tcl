@@ -25,8 +25,9 @@ file copy -force $build_dir/8_final_$corner.spef $views_dir/usbl_chip_$corner.sp
 read_spef $views_dir/usbl_chip_$corner.spef
 
 # TIMING VIEW
-# The board's driving cell stays in the arcs, since the chip's inputs are
-# driven from the board itself.
+# The arcs start at the ports. The board's driving cell sets the slew there
+# but its own delay is not in them (0.30 ns on adc_clk at the slow corner),
+# and neither is the SDC's 5% derate.
 write_timing_model -library_name usbl_chip_$corner $views_dir/usbl_chip_$corner.lib
 
 # ABSTRACT
