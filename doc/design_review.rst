@@ -1,10 +1,11 @@
 Design review
 =============
 
-The plan was reviewed twice against the requirements, before design work and
-again against its second version. Each row is a failing case that the review
-showed, its severity, the fix or the reason for none, and the test or run
-that covers it. Bench runs are named by their plusargs (``test=NAME``).
+Two reviews of the specification against the requirements found the failing
+cases below, the first before design work and the second on the
+specification's second version. Each row gives a failing case, its
+severity, the fix or the reason for none, and the test or run that covers
+it. Bench runs are named by their plusargs (``test=NAME``).
 
 First review
 ------------
@@ -86,23 +87,24 @@ First review
      - Sign-off output budgets and slack of ``adc_cnv`` and ``adc_gain`` at the
        slow corner.
    * - R8
-     - The planned size check passes 96,000 cells, three times the plan.
+     - The planned size check passes 96,000 cells, three times the planned
+       size.
      - medium
      - None. The cell count is an estimate, and ``TAPS`` is set nearest the
        planned size at the first synthesis.
-     - Cell count of every synthesis in the run table, and the README's size
-       row.
+     - Cell count of every synthesis in the run table, and the cells row of
+       the README.
 
 Second review
 -------------
 
-Each case of the second review has a directed test that was run on the
-design as it stands (RTL of the freeze, layout of run r07). All four held
-for the plan but not for the design, which already had the fix, so the
-design was left alone. Each test was also run on a copy with the case's
-fault put back and failed there, as the last column says. In run r09 the
-tests ran again, the shift simulation on r09's netlist and the bench runs on
-the RTL and on r09's routed netlist, and passed.
+Each case of the second review has a directed test, first run in run r08
+on the design as it stood (RTL of the freeze, layout of run r07). All four
+held for the reviewed specification but not for the design, which already
+had the fix, so the design was left alone. Each test was also run on a copy
+with the case's fault put back and failed there, as the last column says.
+In runs r09 and r11 the tests ran again, the shift simulation on each run's
+netlist and the bench runs on the RTL and on its routed netlist, and passed.
 
 .. list-table::
    :header-rows: 1
@@ -129,8 +131,8 @@ the RTL and on r09's routed netlist, and passed.
        holds a scan_in bit of its own from that load, and every functional
        register's captured bit reaches a scan output in the next unload.
        Shift simulation, capture run: the 15,528 unloaded bits of two
-       captures compared with the registers' contents after each capture.
-       Both fail with ``scan_entry_0`` taken out (``make
+       captures compared with the registers' contents after each capture
+       (runs r08, r09 and r11). Both fail with ``scan_entry_0`` taken out (``make
        shift-sim-bad-input``).
    * - S2
      - A host write to loop state waited for the channel's next update, up to
@@ -150,23 +152,24 @@ the RTL and on r09's routed netlist, and passed.
    * - S3
      - No unit advanced the carrier phase between the chips of one
        integration, so a correct frequency of 50 Hz over 100 chips summed to
-       about zero; or, with a step in each of two units, the phase advanced
-       twice.
+       about zero. With a step in each of two units instead, the phase
+       advanced twice.
      - high
      - The history unit adds the channel's frequency to its phase after
-       every chip; the loop engine adds only the loop correction. The code
-       phase advances by one chip at each completion and the loop's
+       every chip, and the loop engine adds only the loop correction. The
+       code phase advances by one chip at each completion and the loop's
        ``delta`` is its only correction.
      - Bench ``test=doppler``: 0.07 of a turn per chip over ten chips with
        the loop gains at zero. The model shows the ten prompt sums adding to
-       0.998 of their magnitudes (0.39 at one fixed angle), and the bench
-       checks the history taps, the phase after four chips (phase0 + 4 freq)
-       and after the loop update (phase0 + 10 freq) against it. Fails
-       without the per-chip step (``make bench-bad-no-chip-step``).
+       0.998 of their magnitudes in run r08 (0.39 at one fixed angle), and
+       the bench checks the history taps, the phase after four chips
+       (phase0 + 4 freq) and after the loop update (phase0 + 10 freq)
+       against it. Fails without the per-chip step (``make
+       bench-bad-no-chip-step``).
    * - S4
      - A host write to a history entry between the accumulator's read and
-       its write-back was lost: the entry became the old value plus the chip
-       sum.
+       its write-back was lost, and the entry became the old value plus the
+       chip sum.
      - medium
      - Host access to the history banks is granted only while the history
        unit and the loop engine are idle, so the write lands wholly before
@@ -174,6 +177,6 @@ the RTL and on r09's routed netlist, and passed.
      - Bench ``test=hostwrite``, part two: 48 writes of a prompt-tap entry,
        their low words issued in 8 ns steps (under one core cycle) across
        the job that accumulates it. Every read-back is the written value or
-       it plus the chip sum; the sweep must see both and reach 205 ns past
-       the last write before its job. Fails where the host may start during
+       it plus the chip sum, and the sweep must see both and reach 205 ns
+       past the last write before its job. Fails where the host may start during
        a job (``make bench-bad-host-during-job``).

@@ -80,8 +80,8 @@ Clocks
 clock     pad     frequency             source
 ========  ======  ====================  =========================================
 clk_core  south   117.5 MHz (8.51 ns)   board, or the tester in test mode
-adc_clk   west    50 MHz (20 ns)        board; the converters change their data
-                                        after its rising edge
+adc_clk   west    50 MHz (20 ns)        board, and the converters change their
+                                        data after its rising edge
 spi_sclk  east    up to 10 MHz          host, SPI mode 0, only inside frames
 ========  ======  ====================  =========================================
 
@@ -113,7 +113,9 @@ Budgets count from the pad of the clock named, at the slow corner.
    * - ``spi_miso``
      - out
      - spi_clk
-     - 40 ns output delay
+     - 40 ns output delay before the sampling rising edge. The bit changes
+       after the falling edge, so the host's hold is the clock's high time
+       plus at least 2.33 ns (fast corner, 5 pF, run r11).
    * - ``irq``, ``tx_key[1:0]``
      - out
      - clk_core
@@ -196,32 +198,45 @@ While the chip is in test mode:
   whatever level it has.
 * The functional outputs are compared only at the end of a pattern.
 
-The flop that drives group B's scan enable and the falling-edge SPI output flop
+The flop that drives group B's scan enable and the ``spi_miso`` output latch
 are in no chain. No chain ends on a synchronizer's first stage.
 
 Hand-off views
 --------------
 
-``make views`` builds the views of the routed chip in ``build/views``. It ran
-on the layouts of runs r06, r07 and r09. Each corner's timing view is written in a session
-of its own, with only that corner's libraries loaded. The kit's extraction
-rules are nominal only, so the three SPEF files hold the same RC, and the
-slow view is timed with nominal wires.
+``make views`` builds the views of the routed chip in ``build/views``. For
+release 1.0 it ran on the layout of run r11 (commit 80cd533). Each corner's
+timing view is written in a session of its own, with only that corner's
+libraries loaded. Each corner's SPEF is the sign-off run's extraction with
+its scaling, which takes the kit's nominal rules and multiplies the
+capacitance by 1.12 at the slow corner and 0.88 at the fast one.
 
-===========  =================================================================
-view         content
-===========  =================================================================
-GDS          ``usbl_chip.gds``, with seal ring and fill of Activ, GatPoly and every metal
-LEF          abstract of the chip
-Liberty      one file for each corner: slow 1.08 V 125 C, typical 1.20 V 25 C,
-             fast 1.32 V -40 C
-netlist      ``8_final.v``, the scan-inserted netlist without physical cells
-             (fill, decap, I/O fillers, corners, bond pads)
-DEF          ``8_final.def``
-SPEF         extracted parasitics of each corner
-SDC          ``func.sdc``, ``shift.sdc`` and ``capture.sdc``, with
-             ``common.sdc`` and ``scan.sdc``, which they read
-===========  =================================================================
+===========  ==================================================  ==========================================
+view         content                                             checked by
+===========  ==================================================  ==========================================
+GDS          ``usbl_chip.gds``, with seal ring and fill of       sign-off drc, lvs and density, r11 (the
+             Activ, GatPoly and every metal                      kit's extra rules last ran on r10's GDS)
+netlist      ``usbl_chip.v``, the scan-inserted netlist          sign-off equivalence with the RTL and gate
+             without physical cells (fill, decap, I/O            simulation of the bench, r11, and shift
+             fillers, corners, bond pads)                        simulation through all eight chains, r11
+chains       ``scan_chains.txt``, the chain definition           shift simulation and floorplan check, r11
+DEF          ``8_final.def``                                     the source of the sign-off run's layout
+LEF          ``usbl_chip.lef``, abstract of the chip             not checked apart
+Liberty      ``usbl_chip_slow.lib``, ``_typ`` and ``_fast``:     one arc against sign-off, below
+             1.08 V 125 C, 1.20 V 25 C, 1.32 V -40 C
+SPEF         ``usbl_chip_slow.spef``, ``_typ`` and ``_fast``     slow SPEF equal line for line to the
+                                                                 sign-off run's extraction, r09
+SDC          ``func.sdc``, ``shift.sdc`` and ``capture.sdc``,    sign-off sdc, constrained and exceptions
+             with ``common.sdc`` and ``scan.sdc``                checks, r11
+===========  ==================================================  ==========================================
+
+The timing arcs start at the ports. The board's driving cell sets the input
+slew there, but its own delay and the 5% derate of the SDC are not in the
+arcs. In run r11 the slow view's rise arc from ``adc_clk`` to
+``adc_gain[1]`` reads 5.30 ns at 5 pF and 0.398 ns of input slew. Sign-off
+reports 5.89 ns for that path, which is 5.61 ns without the derate and
+5.31 ns without the 0.30 ns of the board driver ahead of the pin, so the
+view agrees within 0.01 ns.
 
 Scan chain definition
 ---------------------
@@ -266,8 +281,8 @@ by the layout and have no function:
   edge. Others sit where a chain passes from one clock tree to another inside
   group B, on the launching clock.
 
-For example, chain 0 of the first routed layout begins and changes groups as
-follows:
+For example, chain 0 of the first routed layout (run r02) begins and changes
+groups as follows:
 
 .. code-block:: text
 
@@ -285,8 +300,11 @@ follows:
 Open items
 ----------
 
-* Sign-off result and pending items: see the README.
-* IR drop with the functional and shift workloads: see the README.
+* The sign-off result and its pending items are given in the README,
+  section Status.
+* The IR drop of the functional and shift workloads is given in the
+  README, section Targets and results, and its maps (doc/ir_func.png and
+  doc/ir_shift.png) in section Release 1.0.
 
-The outline was fixed at RTL freeze (run r06): a 2,030 um core in a
-2,760 um die.
+The outline, a 2,030 um core in a 2,760 um die, was fixed at RTL freeze
+(run r06).

@@ -3,8 +3,7 @@ Interface
 
 The host sees the chip through an SPI slave and one interrupt line. Sample
 data arrives on eight serial ADC lanes, and two transmit keys leave on a timer
-started by ``sync_in``. This page gives what can be observed at the ports and
-in the registers, enough to verify the design from.
+started by ``sync_in``.
 
 Ports
 -----
@@ -12,7 +11,7 @@ Ports
 ==============  ====  =========  =================================================
 port            dir   clock      function
 ==============  ====  =========  =================================================
-clk_core        in    own        core clock, 117.5 MHz (8.51 ns); scan clock in test mode
+clk_core        in    own        core clock, 117.5 MHz (8.51 ns), scan clock in test mode
 rst_n           in    async      chip reset, active low
 test_mode       in    static     1 selects the scan clocks and bypasses reset synchronizers
 scan_en         in    clk_core   scan shift enable
@@ -60,9 +59,12 @@ the 48th edge of a write drops the write. A read aborted after the 16th edge has
 still been performed, which only matters for the high-word hold of the 64-bit
 windows. ``spi_miso`` is driven while ``spi_cs_n`` is low. As in SPI mode 0,
 each bit changes after a falling edge of ``spi_sclk`` and the host samples it
-at the next rising edge. During the turnaround it is 0, except the 8th
-turnaround bit, which is 1 when the core was in reset and the read was
-refused; the data is then zero. ``spi_cs_n`` stays high for at least 100 ns
+at the next rising edge. After that rising edge the bit holds for the high
+time of ``spi_sclk`` plus at least 2.33 ns, the shortest delay from the
+``spi_sclk`` pad to the ``spi_miso`` pad at the fast corner with 5 pF
+(run r11), which is 52.3 ns at 10 MHz with equal halves. During the
+turnaround it is 0, except the 8th turnaround bit, which is 1 when the core
+was in reset and the read was refused. The data is then zero. ``spi_cs_n`` stays high for at least 100 ns
 between frames. A request is finished long before the next frame's request,
 which comes 16 edges (1.6 us) into that frame at the earliest.
 
@@ -130,8 +132,8 @@ pending code adjustment. ``phase`` must be below 200 and ``chip`` below 511.
 The state store and history hold 64-bit entries, seen as two words, low word
 first. A read of the low word reads the whole entry and holds its high word. A
 read of the high word returns the word held by the last low-word read of either
-window. A write of the high word is held; a write of the low word stores the
-held high word and the low word in one access.
+window. A write of the high word is held, and a write of the low word stores
+the held high word and the low word in one access.
 
 Meeting requests
 ----------------
@@ -139,23 +141,23 @@ Meeting requests
 ==========================================  ==========================================
 requests                                    outcome
 ==========================================  ==========================================
-host and correlator on the code store       the correlator first; the host within 2 cycles
-host and an engine on the state store       whole sequences; the host between them, so
+host and correlator on the code store       the correlator first, the host within 2 cycles
+host and an engine on the state store       whole sequences, the host between them, so
                                             an engine's update never straddles a host write
-host and history or loop engine on history  the host only while both are idle; a host
+host and history or loop engine on history  the host only while both are idle, and a host
                                             write lands wholly before or after a chip's
                                             accumulation
-buffer write and correlator read            the write; the read repeats in the next cycle
-history read-modify-write and loop read     never together: the loop engine runs between
-                                            history jobs
-soft reset during an SPI frame              the frame's request is dropped; a read gives
-                                            zero with the reset flag
+buffer write and correlator read            the write, and the read repeats in the next cycle
+history read-modify-write and loop read     never together, since the loop engine runs
+                                            between history jobs
+soft reset during an SPI frame              the frame's request is dropped, and a read
+                                            gives zero with the reset flag
 status clear and a new event, same cycle    the bit stays set
 ``spi_cs_n`` rise inside a frame            the frame ends, a write is dropped, the
                                             request toggle does not change
 two writes to the same register             applied in frame order
 a frame ending while a request is pending   the new request waits until the pending
-                                            one is done; none is replaced or merged
+                                            one is done, and none is replaced or merged
 host write and an engine on the same        the write is applied at once when the
 entry, update far off                       store is free, not at the entry's update
 ==========================================  ==========================================

@@ -10,9 +10,11 @@ carrier loop, a code loop and an array-phase loop, and run a fixed-gain Kalman
 update of range, bearing and rate for each transponder every chip.
 
 The design is one flat level, ``usbl_chip``: a ring of 66 pads around
-``usbl_core``, 13 SRAMs and about 32,000 cells in IHP SG13G2, clocked at
-117.5 MHz (8.51 ns). ``TAPS`` is 8, the accepted value nearest the planned
-size at the first synthesis.
+``usbl_core`` and 13 SRAMs in IHP SG13G2, clocked at 117.5 MHz (8.51 ns).
+The planned size was about 32,000 cells. The synthesized design measures
+38,132 cells, of which 36,265 are logic cells without buffers and ties
+(sign-off size check, run r11). ``TAPS`` is 8, the accepted value nearest the
+planned size at the first synthesis (run r01).
 
 Data flow
 ---------
@@ -60,7 +62,7 @@ ADC domain's reset.
 ``adc_cdc`` loads the eight samples into a 128-bit hold register and flips a
 frame toggle, both on adc_clk and reset by ``rst_n`` alone. The core side
 synchronizes the toggle with two flops and compares it with an edge register.
-A difference is a new frame: the hold register is copied to the core side (its
+A difference is a new frame. The hold register is copied to the core side (its
 enable follows from the synchronizer, so the data has been stable for at least
 two core cycles) and ``frame_valid`` pulses for one cycle. The core reads a
 frame 70 adc_clk cycles before the hold register changes again.
@@ -122,7 +124,7 @@ Code store (``code_store``)
 
 One 256x32 SRAM. Transponder ``t``'s code chip ``k`` (0 to 510) is bit ``k mod
 32`` of word ``16 t + k / 32``. Bit value 1 means a chip of -1. Words 192 to 255
-and bit 31 of word ``16 t + 15`` are not used. The correlator has priority; a
+and bit 31 of word ``16 t + 15`` are not used. The correlator has priority. A
 host access waits for a free cycle, which comes within two cycles of a request.
 
 Correlator (``correlator``)
@@ -156,7 +158,7 @@ per cycle (96 of the 117 cycles between frames). An active channel with
 ``phase == (n + 1) mod 200`` has completed chip ``chip``, whose samples are
 ``n - 199`` to ``n``:
 
-* If ``ready`` is still set, the previous chip was never served: set
+* If ``ready`` is still set, the previous chip was never served. Set
   ``STATUS.overrun`` and replace it.
 * Set ``ready``, ``start = (n - 199) mod 512``, and remember the completed index
   ``chip`` in the table entry's served index (``chip - 1`` afterwards).
@@ -227,13 +229,13 @@ For each holding-bank job (``c``, ``m``, sums ``s_k``) in order:
       yQ = (sQ cos(w) - sI sin(w)) >>> 11
 
 3. If ``count == 0`` write ``{yQ, yI}`` to the entry, else write
-   ``{sat32(Q + yQ), sat32(I + yI)}``; a clamp sets ``STATUS.hist_saturated``.
+   ``{sat32(Q + yQ), sat32(I + yI)}``. A clamp sets ``STATUS.hist_saturated``.
 4. Write word 0 back with ``phase + freq`` (the per-chip carrier step) and word
    1 with ``count + 1``, or 0 when the integration is complete (step 5).
-5. When ``count + 1 >= INT_COUNT`` the integration is complete: the loop engine
-   runs for channel ``c`` before the next job is taken. ``INT_COUNT`` values of 0
-   and 1 act as 2, because a code adjustment waits two chips and the next
-   integration's adjustment must not replace it.
+5. When ``count + 1 >= INT_COUNT`` the integration is complete, and the loop
+   engine runs for channel ``c`` before the next job is taken. ``INT_COUNT``
+   values of 0 and 1 act as 2, because a code adjustment waits two chips and
+   the next integration's adjustment must not replace it.
 6. If ``e == 0`` the Kalman unit then updates transponder ``t``.
 
 A full-scale chip adds at most 409,400 x 2047 x 2 / 2048 < 2^20 to a
@@ -246,11 +248,12 @@ One multiplier ``mul(a, b)``: a 32-bit signed by a 16-bit signed operand, giving
 the low 32 bits of the product, in a two-stage pipeline. The engine reads the
 channel's loop state after the history's write-back, so ``phase`` already
 includes this chip's step. The per-chip carrier step belongs to the history
-unit alone: over an integration of ``N`` chips the phase advances by
+unit alone. Over an integration of ``N`` chips the phase advances by
 ``N freq`` there, and the loop engine adds only its correction, never the
-interval's advance. The code phase is kept the same way: the correlator's
+interval's advance. The code phase is kept the same way. The correlator's
 channel table advances one chip at every completion, and the loop engine's
-``delta`` is the only correction. For channel ``c`` (chip ``m``) the taps are ``E = P - 2``, ``P = TAPS / 2`` and ``L = P + 2``:
+``delta`` is the only correction. For channel ``c`` (chip ``m``) the taps are
+``E = P - 2``, ``P = TAPS / 2`` and ``L = P + 2``:
 
 .. code-block:: text
 
@@ -304,7 +307,7 @@ or starts again if it is still open, with no transponder copied. Within it,
 each active transponder's next update is also written to its results entries.
 When every active transponder has been copied, ``results_ready`` is set and the
 window closes. With no active transponder the window closes at once and sets
-``results_ready``. A set is therefore consistent: no entry changes while
+``results_ready``. A set is therefore consistent, since no entry changes while
 ``results_ready`` is set.
 
 State store (``state_store``)
@@ -342,12 +345,12 @@ before it. A host write after an engine's read and before its write-back cannot
 occur. Host access to a history bank is granted only while ``history`` and
 ``loop_engine`` are idle.
 
-A host write never waits for the update of its own channel or transponder:
-it is applied as soon as the store or bank is free, at most 60 core cycles
+A host write never waits for the update of its own channel or transponder.
+It is applied as soon as the store or bank is free, at most 60 core cycles
 after its request (SPI turnaround in the budgets). An SPI frame is 48 clocks
 (4.8 us at 10 MHz, 564 core cycles), so every write is done before the next
 frame can bring another. A request that arrives while one is still pending
-waits for it and is never merged or dropped; there is one request at a time
+waits for it and is never merged or dropped. There is one request at a time
 and no queue. A host write to a history entry lands wholly before a chip's
 accumulation of that entry (the entry becomes the written value plus the
 chip's sum) or wholly after it (the written value).
@@ -355,9 +358,10 @@ chip's sum) or wholly after it (the written value).
 Control and interfaces
 ----------------------
 
-The SPI frame, registers, windows and resets are specified in the interface
-description. The core domain runs the registers, the memory windows, the
-interrupt and the transmit-key timer. ``sync_in`` is synchronized by two flops.
+The SPI frame, registers, windows and resets are specified in the Interface
+document, sections SPI frame, Registers, Memory windows and Resets. The core
+domain runs the registers, the memory windows, the interrupt and the
+transmit-key timer. ``sync_in`` is synchronized by two flops.
 
 Clocks, resets and test
 -----------------------
@@ -383,6 +387,31 @@ holds 4,373, more than half, so moving the ADC units and the mixer to group B
 is the most even split by whole units. Every crossing between clk_a and clk_b
 is synchronous, a full period in functional mode and half a period in test
 mode.
+
+Registers that the workload writes in a small share of the cycles take a
+clock gate (``clock_gate``, ``sg13g2_slgcp_1``), with the enable that
+writes them:
+
+===============  ========================================  ==================
+unit             registers behind the gate                 enable
+===============  ========================================  ==================
+``control``      host registers, request and read data     their writes
+``correlator``   channel table rows, transferred tap sums  row load, transfer
+``history``      capture registers of the three banks      bank read
+``loop_engine``  tap errors and state store sequence       ``busy``
+``kalman``       filter registers and write data           sequence step
+``adc_cdc``      ADC hold register, core frame copy        load, new frame
+===============  ========================================  ==================
+
+On the routed netlist of run r11, 4,740 of 7,773 registers (61.0%) are
+behind a gate. The sign-off power report of run r10 gave the ungated
+registers of ``loop_engine``, ``kalman`` and ``adc_cdc`` 6.3 mW of 31.7 mW,
+although the workload writes them in under 2% of the cycles. Gated, they
+take 1.3 mW in run r11. The mixer's frame-rate registers (116 bits, 0.5 mW
+in r11) stay on the free clock, because a gate would save under 2% of the
+power. Its pipeline registers, the sample buffer's and state store's read
+capture registers and the code store's load in every cycle by design. These
+power figures come from typical-corner activity and are estimates.
 
 =============  =====================================================
 reset          source
@@ -460,7 +489,7 @@ utilization:
 * Placed cells are planned at 0.885 mm2 after scan, clock tree and repair,
   the routed cell area of the first routed layout (run r02). Synthesis gives
   673,772 um2 of standard cells before scan at ``TAPS`` 8 (run r01). The
-  first plan of 0.70 mm2 gave 57.8% after routing.
+  first sizing, from 0.70 mm2 of cells, gave 57.8% after routing (run r02).
 * The core side is sqrt((1.288 + 0.885) mm2 / 0.53) = 2,024.7 um, rounded up
   to 2,030 um. The core corner is snapped to the site grid (0.48 um) and the
   row grid (3.78 um), which leaves 2,029.92 x 2,029.86 um of rows.
@@ -506,7 +535,7 @@ south   12           2, 2, 1, 1                18     117.8
 north   8            1, 1, 2, 2                14     151.4
 ======  ===========  ========================  =====  =================
 
-The pad order of each side is listed in the integration notes, section Pads.
+The pad order of each side is listed in the Integration notes, section Pads.
 The seal ring is added in the GDS along the die edge, inside the outer 70 um.
 
 Macros
@@ -572,10 +601,10 @@ which leaves the pins room for access. Soft blockages keep cells out of both
 
 During placement each channel is a region that holds the SRAMs' capture
 registers and their own tie cells (one for each tied test, mask or data pin,
-1,780 in all). A region keeps out every cell that is not a member, so a tie
-cell left out of it lands beyond the far edge of its SRAM. The regions are
-removed before the clock tree, so that clock and repair buffers can stand
-beside the registers.
+1,780 in all in run r09). A region keeps out every cell that is not a
+member, so a tie cell left out of it lands beyond the far edge of its SRAM.
+The regions are removed before the clock tree, so that clock and repair
+buffers can stand beside the registers.
 
 Middle band
 ~~~~~~~~~~~
@@ -590,15 +619,11 @@ units in data-flow order:
 * History, loop engine and Kalman unit towards the east, below the north band.
 * Control and the SPI slave at the east end, near their pads.
 
-The placer gets no regions for this order, only for the channels. It follows the pads and macros
-that the units connect to. In the first placement, which has no record, the ADC
-units sit at the west end, but the correlator's registers centre about
-390 um east of the core centre, and control and the SPI slave stay more than
-1 mm from the east pads. The floorplan check also holds each macro's pin edge
-to the side where most of its connected cells lie. The upper buffer row,
-bank 2 and the state store fail that check in the same placement. Their pins
-face their channel, while most of the cells they connect to lie in the middle
-band.
+The placer gets no regions for this order, only for the channels. It follows
+the pads and macros that the units connect to, so the order is not enforced,
+and no recorded run has measured where the units land. The floorplan check
+holds each macro's pin edge to the side where most of its connected cells
+lie. On the placed database of run r09 every SRAM passes with 86% or more.
 
 Power grid and layers
 ~~~~~~~~~~~~~~~~~~~~~
@@ -645,8 +670,8 @@ cycles (84%), and the drain brings this to about 20,130 cycles, which is what
 ``BUSY_CYCLES`` counts. The bench run ``test=workload`` counted 224,908 busy
 cycles for 1,072 chips (209.8 cycles a chip) and reports ``sweep_cycles``
 20,141, 85.7% of the chip period. That leaves 3,359 cycles (14%) against the
-limit of 23,500. The sign-off runs r06, r07 and r09 record it as
-``bench_sweep_cycles``.
+limit of 23,500. The sign-off runs r07 and r09 record it as
+``bench_sweep_cycles``, and run r10's record check found r09's value again.
 
 The completion sweep after each frame takes 96 of the 117.5 cycles between
 frames.
@@ -698,6 +723,19 @@ The wait for the code store or the registers is at most 2 cycles. The read
 data register then holds until the next request, and the 24th edge samples it.
 A slower SPI clock only adds margin.
 
+SPI output
+~~~~~~~~~~
+
+``spi_miso`` leaves the shift register through a latch that is open while
+``spi_sclk`` is low, so each bit changes after a falling edge, and the host
+samples it at the next rising edge. The host's hold after that rising edge
+is the high time of ``spi_sclk`` plus the delay from the clock pad to the
+data pad, at least 2.33 ns at the fast corner with 5 pF (run r11), so
+52.3 ns at 10 MHz with equal halves. The SDC checks 10 ns of it
+(``-min -10``). The 40 ns output delay of the port budget counts back from
+the sampling edge, so at 10 MHz the bit must reach the pad within 10 ns of
+the falling edge. Sign-off checks both.
+
 SRAM read
 ~~~~~~~~~
 
@@ -744,8 +782,9 @@ The scan clock has a 25 ns period on the ``clk_core`` pad.
   chain starts in group A, so they have 13 ns to the first group A flop and to
   group A's clock gates.
 * Their 2 ns hold must cover the group A tree, since the pads cancel as on the
-  ADC inputs. The core tree is longer than 2 ns at the slow corner, so hold
-  repair adds delay on these inputs, which their 13 ns of setup allows.
+  ADC inputs. The core tree is longer than 2 ns at the slow corner (about
+  2.9 ns of insertion in run r02), so hold repair adds delay on these
+  inputs, which their 13 ns of setup allows.
 * Group B's edge comes 12.5 ns after the rising pad edge, 0.5 ns after
   ``scan_en`` may still change. Group B therefore takes its scan enable from a
   flop on group A's clock, which gives that path 12.5 ns.
@@ -767,10 +806,11 @@ more, the functional bench or the shift simulation. Static drop is linear in
 current, so the limit is 2 / 1.25 = 1.6% at the workload's own power. This is
 the figure that the sign-off configuration holds. At the typical 1.2 V supply
 it is 19.2 mV at the workload's power, or 24 mV at 1.25 times. Our own script
-checks the shift workload (LFSR fill through all eight chains at 40 MHz) at
-1.25 times its power against 2%. Power comes from the typical corner and the
-SRAMs' Liberty, so every IR figure is an estimate. No IR run with either
-workload's activity has been made on the current layout.
+checks the shift workload (LFSR fill through all eight chains at 40 MHz) and
+the functional bench's workload at 1.25 times their power against 2%. Power
+comes from the typical corner and the SRAMs' Liberty, so every IR figure is
+an estimate. In run r11 the shift workload draws 56.4 mW and drops at most
+4.17 mV at 1.25 times, the functional one 19.3 mW and 6.57 mV.
 
 Clock tree and hold
 ~~~~~~~~~~~~~~~~~~~
@@ -783,21 +823,27 @@ Clock tree and hold
 * Hold is repaired with 0.1 ns of margin, which the SRAM inputs need at the
   fast corner. Hold buffers must stay under 10% of the standard cell area,
   about 88,000 um2 at the routed cell area.
+* The repairs after the tree and on global routes go by estimated wires,
+  which missed r09's worst setup path by 0.69 ns (run r11). The
+  ECO stage therefore times the routed layout with the sign-off run's
+  extraction and corner scaling, and repairs slew and capacitance, setup
+  below 0.3 ns and hold below 0.1 ns. The 0.3 ns of setup leave room for
+  antenna diodes and a later metal change.
 
-Run r09, with the parasitics that the sign-off run extracted, gives:
+Run r11, with the parasitics that the sign-off run extracted, gives:
 
 ======================  ==========  ==========  =====
 item                    slow (ns)   fast (ns)   limit
 ======================  ==========  ==========  =====
-clk_core skew           0.349       0.159       0.7
-adc_clk skew            0.210       0.070       0.7
-spi_clk skew            0.093       0.029       0.7
-scan_clk group A skew   0.313       0.154       0.7
-scan_clk group B skew   0.368       0.143       0.7
-adc_clk insertion       1.703       0.618       3.5
+clk_core skew           0.419       0.188       0.7
+adc_clk skew            0.172       0.069       0.7
+spi_clk skew            0.084       0.032       0.7
+scan_clk group A skew   0.342       0.115       0.7
+scan_clk group B skew   0.407       0.173       0.7
+adc_clk insertion       1.877       0.691       3.5
 ======================  ==========  ==========  =====
 
 The first routed layout missed the ``spi_clk`` limit at the slow corner
 (0.759 ns, with estimated parasitics) until the trees were balanced by the
-clock check's own measure (run r04). In r09 hold repair added 320 buffers
-of 3,473 um2, 0.39% of the cell area.
+clock check's own measure (run r04). In r11 the hold repairs, the ECO
+stage's included, added 742 buffers of 8,022 um2, 0.90% of the cell area.

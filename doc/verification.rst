@@ -1,7 +1,7 @@
 Verification
 ============
 
-The chip is verified at its top level, ``usbl_chip`` with its pads, by one
+The chip is tested at its top level, ``usbl_chip`` with its pads, by one
 self-checking testbench (tb/usbl_chip_tb.sv). Its expected values come from
 the reference model (model/usbl_model.py), which writes them into
 tests/cases/. The sign-off command runs the bench on the RTL in Verilator,
@@ -11,9 +11,9 @@ the routed netlist in the sign-off's gate-level simulation.
 Bench runs
 ----------
 
-Each run is selected by a plusarg (``+test=NAME``). All eleven take 25.2 s
-together in the sign-off's bench group (commit 0c77541), 27.5 s in the
-whole sign-off run r08 and 27.9 s in r09, against the 40 s allowed.
+Each run is selected by a plusarg (``+test=NAME``). All eleven take 24.9 s
+together in the whole sign-off run r11, against the 40 s allowed. They took
+27.9 s in r09.
 
 ==========  ==============================================================
 run         checks
@@ -30,13 +30,14 @@ resets      chip reset, soft reset and ADC reset, each in mid-traffic with
             an access at once after it, and the request and frame toggles
             at 0 and at 1
 adc         gain pins, the frame watchdog after the ADC clock stops
-overrun     all 96 channels on one phase with the shortest integration;
-            no overrun at their next completion
-workload    12 transponders, sustained, against the model; sweep cycles
+overrun     all 96 channels on one phase with the shortest integration,
+            and no overrun at their next completion
+workload    12 transponders, sustained, against the model, and the sweep
+            cycles
 fullscale   one full-scale transponder over the largest integration count
-meeting     the meeting cases of the interface specification
+meeting     the cases of the Interface document, section Meeting requests
 doppler     0.07 of a turn per chip on the stored frequency over a
-            ten-chip integration with the loop gains at zero: history
+            ten-chip integration with the loop gains at zero, with history
             taps and loop words against the model, mid-integration and
             after the loop update (design review S3)
 hostwrite   back-to-back host writes of loop and filter words read back at
@@ -44,13 +45,19 @@ hostwrite   back-to-back host writes of loop and filter words read back at
             the job that accumulates the entry (design review S2, S4)
 ==========  ==============================================================
 
+Every read in every run also checks the hold of ``spi_miso``. At 1.5 ns and
+48.5 ns after each rising edge from the 17th to the 56th, the line must still
+carry the bit sampled at that edge. With the output taken straight from the
+shift register again (``make bench-bad-spi-hold``), the registers run ends in
+BENCH FAIL at the 25th edge of its first read.
+
 Bench bad inputs
 ----------------
 
-The runs written for the second review's cases were each run on a copy of
-the RTL with the case's fault put back (``make bench-bad-input``, in CI).
-Each ended in BENCH FAIL with the expected message; a copy with only a
-comment changed passed, which shows the build itself.
+The runs written for the second review's cases, and the hold check of
+``spi_miso``, were each run on a copy of the RTL with the fault put back
+(``make bench-bad-input``, in CI). Each ended in BENCH FAIL with the
+expected message (runs r08 and r11).
 
 =========================  =========  ==========================================
 fault put back             run        failure seen
@@ -63,6 +70,8 @@ no per-chip carrier step   doppler    loop word 0 after four chips is phase0
 host request waits for a   hostwrite  loop and filter words read back as zero
 Kalman update and a new
 frame replaces it
+spi_miso straight from     registers  spi_miso changes within 2 ns after edge
+the shift register                    25 of a read
 =========================  =========  ==========================================
 
 Scan shift simulation
@@ -72,68 +81,95 @@ The pattern generator (scripts/shift_patterns.py) simulates every chain
 element at both pad edges from the chain definition and fails unless, after
 every load, each functional register holds a scan_in bit of its own from
 that load, and each functional register's captured bit reaches a scan
-output in the next unload. The entry registers ahead of group B are exempt:
-by the specification each holds a copy of the next register's bit and loses
-its own captured bit. The simulation then checks the netlist against it:
-every scan_out bit of the patterns, every register after each load, and in
-the capture run every unloaded captured bit against what the register held
-after the capture (15,528 bits on the r07 and r09 netlists, none differing). The
-bad inputs (``make shift-sim-bad-input``) swap two registers in the
-definition, cut a scan input in the netlist, drop ``scan_entry_0`` from the
-definition and bypass it in the netlist; all four fail.
+output in the next unload. The entry registers ahead of group B are exempt,
+because each holds a copy of the next register's bit and loses its own
+captured bit (the specification, section Scan). The simulation then checks
+the netlist against it: every scan_out bit of the patterns, every register
+after each load, and in the capture run every unloaded captured bit against
+what the register held after the capture (15,528 bits on the r07, r09 and
+r11 netlists, none differing). The bad inputs (``make shift-sim-bad-input``) swap two registers
+in the definition, cut a scan input in the netlist, drop ``scan_entry_0``
+from the definition and bypass it in the netlist. All four fail.
+
+Clock gating and output hold figures
+------------------------------------
+
+scripts/clock_gating.py counts, per unit of the routed netlist, the registers
+whose clock pin is reached from a clock gate's output through the tree's
+buffers, inverters and muxes. It stops with an error on a netlist that it
+cannot read. On a netlist whose register has no clock net
+(``make clock-gating-bad-input``) it exits 1 with ``has no clock net on pin
+CLK``. scripts/spi_output_hold.tcl reports the shortest delay from the
+``spi_sclk`` pad to the ``spi_miso`` pad at the fast corner and the edge
+that launches it. It gives the figure of the Interface document, section
+SPI frame, and is not a check. Sign-off's ``output_hold`` item holds the
+SDC's 10 ns.
 
 Coverage
 --------
 
 Coverage was measured by the sign-off's coverage group over all eleven
-runs (commit 0c77541); the figures are the same as in run r06 (commit
-b3ff940) over nine.
+runs in run r11 (commit 80cd533).
 
 =========  ================  =====
 measure    covered           limit
 =========  ================  =====
-lines      1,372 of 1,372    90%
-branches   647 of 650        90%
+lines      1,384 of 1,384    90%
+branches   653 of 656        90%
 =========  ================  =====
 
 The three open branches are the ``else`` arms at rtl/history.v line 131 and
-rtl/loop_engine.v lines 295 and 303. Five exclusions in the sign-off
-configuration take 14 points out, each with its reason there. They cover
+rtl/loop_engine.v lines 308 and 316. Four exclusions in the sign-off
+configuration take 13 points out, each with its reason there. They cover
 values that the surrounding logic never produces, such as integration counts
-below 2 and Kalman step values above 10.
+below 2. The Kalman unit's default arms, excluded up to r10, are reached
+since its filter registers moved to a gated clock, so that exclusion is gone.
 
 Mutants
 -------
 
-In run r06, and again with eleven runs at commit 0c77541, 29 of 30 mutants
-drawn over all modules were caught (limit 26), and 16 of 20 in control logic
-(limit 14). Five survived. For each, the reasoning below says why no bench
-run can see it; no input sequence that would was found. These are
-arguments, not proofs: the sign-off's own proof did not finish on any of
-them.
+In the whole sign-off run r11 (commit 80cd533) the mutants check caught 29
+of 30 mutants drawn over all modules (limit 26) and 18 of 20 in control
+logic (limit 14). One more was proved equivalent by the check itself (a
+multiplier partial product without its reset), and one in each draw was set
+aside by the check's rule without proof.
+
+The output latch of ``spi_miso`` brought one new mutant into the draw, its
+reset stuck at 1 (rtl/latch_low.v). It shows only while ``rst_n`` is low, in
+the high half of an ``spi_sclk`` period, with ``spi_cs_n`` low. The
+Interface document, section Resets, gives ``spi_miso`` as 0 while ``rst_n``
+is low, and the resets run asserts ``rst_n`` 10 ns after the 26th edge of a
+read of ID, where the bit is 1, and expects 0 on the line 2 ns later. That
+check catches the mutant. The hold check of the SPI frame does not judge a
+bit while ``rst_n`` is low.
+
+Two survivors of earlier runs no longer count. The ADC frame copy is now
+taken on a clock gated by the new-frame pulse, so the enable that the old
+mutant changed is gone and that mutant is not drawn. ``busy`` stuck at 1 in
+the Kalman unit's sequence advance is still drawn, but it now changes only
+the enable of a clock gate, and the check set it aside by its rule.
+
+Three mutants survived. We list them as equivalent at the chip's ports, by
+the arguments below. None of them changes a port in any input sequence that
+we found. An assertion on a unit's own signals would see them, but the
+sign-off's design check fails a bench that reaches inside the design, and
+the gate-level netlist has no units to reach. The check's own proof was
+undecided for all three (empty proof logs at its 20 s limit), so the
+equivalence rests on the arguments and is not proved.
 
 * ``code_store``: the SRAM enable stuck at 1. The memory then also reads the
   host address in idle cycles. The capture register loads in every cycle,
   and each reader takes the word in the cycle in which it holds that
   reader's own read. An idle read reaches the capture register only one
   cycle later, so no reader sees it. The mutant costs power only.
-* ``adc_cdc``: the copy of the ADC frame taken in every cycle except the one
-  with the new-frame pulse. The holding register is written in the ADC
-  domain at least two core cycles before the synchronized toggle arrives and
-  holds for a whole frame (1 us), so the copy already holds the new frame
-  when ``frame_valid`` rises.
 * ``spi_slave``: ``request_read`` without its reset. It is written at edge 16
-  of every frame and read only at edge 48 and by the core after the request
-  toggle, which changes only after that write. ``rst_n`` also clears the
-  frame counter, so no frame reaches edge 48 with the old value.
+  of every frame and read only at edges 23, 24 and 48 and by the core after
+  the request toggle, which changes only after that write. ``rst_n`` also
+  clears the frame counter, so no frame reaches those edges with the old
+  value, in test mode too.
 * ``kalman``: the start condition inverted for ``state_address``. The address
   is then loaded in every idle and waiting cycle from the transponder number
   that the history presents. That number is stable from a cycle before
   ``kalman_start`` until the history moves to its next channel, well after
   the Kalman unit has read its state words, so the same address results.
-* ``kalman``: ``busy`` stuck at 1 in the sequence advance. The unit asserts
-  its state store request only while busy, and the store grants only a
-  request, so an idle unit never sees a grant and step 0 does not advance.
-
-A bench run would catch the first four only if the surrounding units broke
-their own timing, which the interface specification rules out.
+  In the steps that set no address the unit does not request the store.

@@ -24,19 +24,23 @@ r09    f2eb7b3  GDS           +0.250    0        +0.084   0         2      0.886
                                                                     extra
 r10    ddb674f  sign-off      +0.250    0        +0.084   0         0      0.886
                 (new fill)
+r11    80cd533  GDS and       +0.714    0        +0.096   0         0      0.889
+                sign-off
 =====  =======  ============  ========  =======  =======  ========  =====  ===============
 
 signoff.csv holds the figures of the last whole sign-off run, written by
-``signoff run --record`` (run r09). The sign-off's record check compares
-later runs with it.
+``signoff run --record`` (run r11, from a clean clone). The sign-off's
+record check compares later runs with it.
 
 Records: r01_taps_trial.rst, r02_first_routed_chip.rst, r04_r05_closure.rst,
 r06_signoff_open.rst, r07_extra_rules.rst, r08_second_review.rst,
-r09_tie_cells.rst. r08 is the
+r09_tie_cells.rst, r11_eco.rst. r08 is the
 whole sign-off of the r07 layout again, with the bench runs of the second
 plan review. r09 places the SRAMs' tie cells in their channels, which
 clears the floorplan check's last miss, and r10 signs off r09's layout
-with the fill mended (record in r09_tie_cells.rst). DRC counts the markers
+with the fill mended (record in r09_tie_cells.rst). r11 brings the
+``spi_miso`` output latch, the new clock gates and the post-route ECO stage,
+laid out and signed off from a clean clone. DRC counts the markers
 of the sign-off's deck, without the kit's extra rules; those found 1,510
 markers on r06, none on r07, two fill spacing markers on r09 and none on
 r10.
@@ -53,4 +57,16 @@ a review row or a failing test, and are listed here.
 
 The four cases of the second plan review (doc/design_review.rst, S1 to S4)
 each got a directed test in run r08. All passed on the frozen RTL, so none
-called for a change, and the RTL is still that of commit b3ff940.
+called for a change.
+
+Two changes followed in run r11 (runs/r11_eco.rst), each for a report:
+
+=======  ==============================================  ==========================================
+commit   change                                          reason
+=======  ==============================================  ==========================================
+6654e3e  ``spi_miso`` through a latch open while         on r09, 2.24 ns from the clock pad's edge
+         ``spi_sclk`` is low (spi_slave, latch_low)      at which the host samples to a change of
+                                                         the line, at the fast corner
+3953474  clock gates in loop_engine, kalman and adc_cdc  r10's power report: 6.3 of 31.7 mW in
+                                                         registers written in under 2% of cycles
+=======  ==============================================  ==========================================

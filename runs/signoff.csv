@@ -1,15 +1,15 @@
 name,figure,value
 usbl_chip,bench_sweep_cycles,20141
-usbl_chip,cell_area_um2,886309
+usbl_chip,cell_area_um2,888787
 usbl_chip,core_area_um2,4.12045e+06
 usbl_chip,die_area_um2,7.6176e+06
-usbl_chip,excepted_endpoints,47544
+usbl_chip,excepted_endpoints,47540
 usbl_chip,exceptions,29
-usbl_chip,hold_slack_ns,0.084066
+usbl_chip,hold_slack_ns,0.09644
 usbl_chip,max_delays_ns,8.5
 usbl_chip,period_ns,8.51
-usbl_chip,power_mw,31.7314
-usbl_chip,setup_slack_ns,0.250467
-usbl_chip,synth_cells,38607
-usbl_chip,timed_endpoints,83717
-usbl_chip,wire_length_um,3.87842e+06
+usbl_chip,power_mw,25.0731
+usbl_chip,setup_slack_ns,0.713592
+usbl_chip,synth_cells,38132
+usbl_chip,timed_endpoints,83743
+usbl_chip,wire_length_um,3.88201e+06
