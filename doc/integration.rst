@@ -205,7 +205,8 @@ Hand-off views
 --------------
 
 ``make views`` builds the views of the routed chip in ``build/views``. For
-release 1.0 it ran on the layout of run r11 (commit 80cd533). Each corner's
+release 1.0 it ran in the clean clone of run r11 (commit 80cd533), after
+that run's ``make signoff``. Each corner's
 timing view is written in a session of its own, with only that corner's
 libraries loaded. Each corner's SPEF is the sign-off run's extraction with
 its scaling, which takes the kit's nominal rules and multiplies the
@@ -214,8 +215,9 @@ capacitance by 1.12 at the slow corner and 0.88 at the fast one.
 ===========  ==================================================  ==========================================
 view         content                                             checked by
 ===========  ==================================================  ==========================================
-GDS          ``usbl_chip.gds``, with seal ring and fill of       sign-off drc, lvs and density, r11 (the
-             Activ, GatPoly and every metal                      kit's extra rules last ran on r10's GDS)
+GDS          ``usbl_chip.gds``, with seal ring and fill of       sign-off drc, lvs and density, r11, and
+             Activ, GatPoly and every metal                      the kit's extra rules in a run of their
+                                                                 own on r11's layout
 netlist      ``usbl_chip.v``, the scan-inserted netlist          sign-off equivalence with the RTL and gate
              without physical cells (fill, decap, I/O            simulation of the bench, r11, and shift
              fillers, corners, bond pads)                        simulation through all eight chains, r11
@@ -224,8 +226,8 @@ DEF          ``8_final.def``                                     the source of t
 LEF          ``usbl_chip.lef``, abstract of the chip             not checked apart
 Liberty      ``usbl_chip_slow.lib``, ``_typ`` and ``_fast``:     one arc against sign-off, below
              1.08 V 125 C, 1.20 V 25 C, 1.32 V -40 C
-SPEF         ``usbl_chip_slow.spef``, ``_typ`` and ``_fast``     slow SPEF equal line for line to the
-                                                                 sign-off run's extraction, r09
+SPEF         ``usbl_chip_slow.spef``, ``_typ`` and ``_fast``     each equal line for line to the sign-off
+                                                                 run's SPEF of its corner, r11
 SDC          ``func.sdc``, ``shift.sdc`` and ``capture.sdc``,    sign-off sdc, constrained and exceptions
              with ``common.sdc`` and ``scan.sdc``                checks, r11
 ===========  ==================================================  ==========================================

@@ -168,6 +168,8 @@ Views
 
 flow/views.tcl now takes each corner's SPEF from flow/extract.tcl, with the
 sign-off run's scaling, where it used the nominal extraction for all three.
+``make views`` ran in r11's clone after ``make signoff``, and each of its
+three SPEFs equals the sign-off run's SPEF of that corner below the header.
 The slow view's rise arc from ``adc_clk`` to ``adc_gain[1]`` reads 5.30 ns at
 5 pF and 0.398 ns of input slew; sign-off reports 5.89 ns for that path,
 5.61 ns without the 5% derate and 5.31 ns without the board driver's 0.30 ns
@@ -260,6 +262,17 @@ ADC insertion, fast corner             0.691 ns
 ``make clock-gating-bad-input`` was run once and failed as it must:
 ``clock_pin_missing.v: line 28: sg13g2_dfrbpq_1 u_core.u_control.flag$_DFF_PN0_
 has no clock net on pin CLK``.
+
+Extra rules
+-----------
+
+The kit's extra DRC rules, in a run-time copy of the configuration with
+``extra_rules = true`` (``--only drc``), ran on the GDS of the working tree's
+build, whose final DEF equals r11's:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2749 s
 
 What failed or went unchecked
 -----------------------------
