@@ -215,9 +215,9 @@ capacitance by 1.12 at the slow corner and 0.88 at the fast one.
 ===========  ==================================================  ==========================================
 view         content                                             checked by
 ===========  ==================================================  ==========================================
-GDS          ``usbl_chip.gds``, with seal ring and fill of       sign-off drc, lvs and density, r11, and
-             Activ, GatPoly and every metal                      the kit's extra rules in a run of their
-                                                                 own on r11's layout
+GDS          ``usbl_chip.gds``, with seal ring and fill of       sign-off drc, lvs and density, r11 and
+             Activ, GatPoly and every metal                      the release run r12, and the kit's extra
+                                                                 rules in a run of their own
 netlist      ``usbl_chip.v``, the scan-inserted netlist          sign-off equivalence with the RTL and gate
              without physical cells (fill, decap, I/O            simulation of the bench, r11, and shift
              fillers, corners, bond pads)                        simulation through all eight chains, r11

@@ -41,39 +41,41 @@ records (runs/r11_eco.rst).
 
 ## Status
 
-**Not signed off.** Run r11 gave SIGNOFF OPEN: 27 checks passed and
+**Not signed off.** Run r11 gave SIGNOFF OPEN with 27 checks passed, and
 `routing` stayed open on its `top_layer` item. That item counts ports as
 nets, and the chip's ports are its bond pads on TopMetal2, so it finds 42
 nets above Metal5 at the signal pads. It stands in signoff/pending as a
 fault of the check (`tool:`), and scripts/check_wire_layers.py stands in
-for it: every routed signal wire of r11 is on Metal1 to Metal5. While that
-item is open the chip is not signed off. Every own check passes on r11.
+for it. It finds every routed signal wire of r11 on Metal1 to Metal5. While
+that item is open the chip is not signed off. Every own check passes on r11.
 
 Open items:
 
 * `routing:top_layer`, the fault of the check above.
-* Three mutant survivors are held equivalent at the ports by argument; the
+* Three mutant survivors are held equivalent at the ports by argument. The
   sign-off's own proof was undecided for each (doc/verification.rst).
-* The ECO stage left hold at +0.096 ns, 4 ps under its own 0.1 ns margin;
-  sign-off's hold passes.
+* The ECO stage left hold at +0.096 ns, 4 ps under its own 0.1 ns margin.
+  Sign-off's hold passes.
 
 The RTL changed twice after its freeze at commit b3ff940, each for a report
-(runs/r11_eco.rst): `spi_miso` now changes after the falling edge of
+(runs/r11_eco.rst). `spi_miso` now changes after the falling edge of
 `spi_sclk`, since on r09 it changed 2.24 ns after the edge at which the host
 samples, and the loop engine, the Kalman unit and the ADC crossing gained
 clock gates, which cut the workload's power by 21%. The flow gained a
 post-route ECO stage that times the routed layout with the sign-off run's
-extraction; the flow's final timing report agrees with sign-off within
-3 ps except 33 ps at one corner with 3.6 ns of slack.
+extraction. The flow's final timing report agrees with sign-off within
+3 ps, except 33 ps at one corner with 3.6 ns of slack.
 
 ## Release 1.0
 
-Release 1.0 is commit 80cd533, whose figures are given above.
+Release 1.0 is commit 80cd533, whose figures are given above. The release
+run's bars allow no open item, so the `top_layer` row fails it. Nothing
+else failed, and it found every recorded figure of r11 again.
 
 | item | result |
 |---|---|
 | whole sign-off, `make signoff` from a clean clone (r11) | SIGNOFF OPEN, 27 passed, open: `routing:top_layer` (tool row); lock and record not compared in the clone |
-| release run, `signoff run --release` on the same layout (r12) | to be run |
+| release run, `signoff run --release` on the same layout (r12) | SIGNOFF FAIL, 29 passed, failed: `routing`, on `top_layer` alone; record 16 of 16 (runs/r12_release.rst) |
 | shift simulation, release layout | SHIFT PASS in all three runs, 15,528 captured bits, none differing |
 | shift-mode IR check, release layout | PASS, 4.17 mV of 24 mV at 1.25 x 56.4 mW |
 | hand-off views, `make views` from the clean clone | GDS, netlist, chain definition, LEF, Liberty and SPEF per corner, SDC per mode (doc/integration.rst) |
