@@ -119,7 +119,10 @@ Budgets count from the pad of the clock named, at the slow corner.
    * - ``irq``, ``tx_key[1:0]``
      - out
      - clk_core
-     - valid within 10 ns of the rising edge
+     - valid within 10 ns of the rising edge. At the pad 2.71 ns after
+       the edge at the earliest (fast corner) and 8.16 ns at the latest
+       (slow corner), with 5 pF and the SDC's board driver on ``clk_core``
+       (run r13)
    * - ``scan_in[7:0]``, ``scan_en``
      - in
      - clk_core
@@ -206,7 +209,7 @@ Hand-off views
 
 ``make views`` builds the views of the routed chip in ``build/views``. For
 release 1.0 it ran in the clean clone of run r11 (commit 80cd533), after
-that run's ``make signoff``. Each corner's
+that run's ``make signoff``, and again in the clone of run r13. Each corner's
 timing view is written in a session of its own, with only that corner's
 libraries loaded. Each corner's SPEF is the sign-off run's extraction with
 its scaling, which takes the kit's nominal rules and multiplies the
@@ -239,6 +242,11 @@ arcs. In run r11 the slow view's rise arc from ``adc_clk`` to
 reports 5.89 ns for that path, which is 5.61 ns without the derate and
 5.31 ns without the 0.30 ns of the board driver ahead of the pin, so the
 view agrees within 0.01 ns.
+
+In run r13 the fast and slow views were written again from a copy of the
+constraints without the ``set_driving_cell`` line, and came out byte for
+byte equal to those of ``make views``, so the board driver's delay is in no
+arc (runs/r13_rebuild.rst).
 
 Scan chain definition
 ---------------------

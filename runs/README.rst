@@ -28,6 +28,8 @@ r11    80cd533  GDS and       +0.714    0        +0.096   0         0      0.889
                 sign-off
 r12    80cd533  release run   +0.714    0        +0.096   0         0      0.889
                 (r11 layout)
+r13    9ca911f  GDS and       +0.714    0        +0.096   0         0      0.889
+                sign-off
 =====  =======  ============  ========  =======  =======  ========  =====  ===============
 
 signoff.csv holds the figures of the last whole sign-off run, written by
@@ -36,14 +38,17 @@ record check compares later runs with it.
 
 Records: r01_taps_trial.rst, r02_first_routed_chip.rst, r04_r05_closure.rst,
 r06_signoff_open.rst, r07_extra_rules.rst, r08_second_review.rst,
-r09_tie_cells.rst, r11_eco.rst, r12_release.rst. r08 is the
+r09_tie_cells.rst, r11_eco.rst, r12_release.rst,
+r13_rebuild.rst. r08 is the
 whole sign-off of the r07 layout again, with the bench runs of the second
 plan review. r09 places the SRAMs' tie cells in their channels, which
 clears the floorplan check's last miss, and r10 signs off r09's layout
 with the fill mended (record in r09_tie_cells.rst). r11 brings the
 ``spi_miso`` output latch, the new clock gates and the post-route ECO stage,
 laid out and signed off from a clean clone, and r12 is the release run on
-that layout, which fails only on the ``top_layer`` item. DRC counts the markers
+that layout, which fails only on the ``top_layer`` item. r13 builds and
+signs off release 1.0 again from a clean clone on a replaced machine, and
+finds every recorded figure of r11 again. DRC counts the markers
 of the sign-off's deck, without the kit's extra rules; those found 1,510
 markers on r06, none on r07, two fill spacing markers on r09 and none on
 r10 and r11.

@@ -1,5 +1,5 @@
 Run r11: SPI output latch, clock gates and the post-route ECO stage
-==================================================================
+===================================================================
 
 r11 is the whole flow and sign-off of commit 80cd533 from a clean clone,
 ``make signoff SIGNOFF_FLAGS=--record`` (35 minutes on 8 threads), so
@@ -161,7 +161,8 @@ capture fast    +5.844        +5.845        0.001   +0.097        +0.096        
 
 The flow times all six scenes in one session and sign-off one corner a
 session. The 33 ps at ``func`` fast setup is the only difference above 3 ps;
-we did not trace it, and it lies on the side with 3.6 ns to spare.
+it was not traced in this run, and it lies on the side with 3.6 ns to
+spare. Run r13 traced it to the two timers (runs/r13_rebuild.rst).
 
 Views
 -----

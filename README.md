@@ -14,8 +14,10 @@ registers.
 ## Targets and results
 
 Every figure is from run r11, the whole flow and sign-off of commit 80cd533
-from a clean clone, which is the layout of release 1.0. runs/ keeps the
-records (runs/r11_eco.rst).
+from a clean clone, which is the layout of release 1.0. Run r13 built and
+signed off commit 9ca911f, which has the same RTL, constraints and flow,
+from a clean clone on a replaced machine, and found each figure below
+again. runs/ keeps the records (runs/r11_eco.rst, runs/r13_rebuild.rst).
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -48,6 +50,9 @@ nets above Metal5 at the signal pads. It stands in signoff/pending as a
 fault of the check (`tool:`), and scripts/check_wire_layers.py stands in
 for it. It finds every routed signal wire of r11 on Metal1 to Metal5. While
 that item is open the chip is not signed off. Every own check passes on r11.
+Run r13 gave the same verdict (28 passed, with the record check of r11's
+figures), and every own check passed again. CI (`.ci/run` in a clean clone
+of 9ca911f, with an empty `HOME`) ended 7 passed, 0 failed.
 
 Open items:
 
@@ -56,6 +61,11 @@ Open items:
   sign-off's own proof was undecided for each (doc/verification.rst).
 * The ECO stage left hold at +0.096 ns, 4 ps under its own 0.1 ns margin.
   Sign-off's hold passes.
+* The layout tool's crosstalk estimate flags one net on the final layout,
+  from an ECO hold buffer to `A_DIN[42]` of the state store SRAM: 0.556 ns
+  of slew with its neighbours switching, against the 0.357 ns that its
+  repairs aim at (r13). No limit asks for crosstalk, the sign-off command
+  names no crosstalk check, and its slew and slack items pass.
 
 The RTL changed twice after its freeze at commit b3ff940, each for a report
 (runs/r11_eco.rst). `spi_miso` now changes after the falling edge of
@@ -64,7 +74,9 @@ samples, and the loop engine, the Kalman unit and the ADC crossing gained
 clock gates, which cut the workload's power by 21%. The flow gained a
 post-route ECO stage that times the routed layout with the sign-off run's
 extraction. The flow's final timing report agrees with sign-off within
-3 ps, except 33 ps at one corner with 3.6 ns of slack.
+3 ps, except 33 ps at one corner with 3.6 ns of slack, where the layout
+tool's timer reads a clock mux's falling arc and the clock reconvergence
+pessimism otherwise than OpenROAD's, which sign-off uses (r13).
 
 ## Release 1.0
 
@@ -79,6 +91,7 @@ else failed, and it found every recorded figure of r11 again.
 | shift simulation, release layout | SHIFT PASS in all three runs, 15,528 captured bits, none differing |
 | shift-mode IR check, release layout | PASS, 4.17 mV of 24 mV at 1.25 x 56.4 mW |
 | hand-off views, `make views` from the clean clone | GDS, netlist, chain definition, LEF, Liberty and SPEF per corner, SDC per mode (doc/integration.rst) |
+| rebuild, `make signoff` of 9ca911f from a clean clone on a replaced machine (r13) | SIGNOFF OPEN, 28 passed, open: `routing:top_layer`; record 16 of 16, so every recorded figure of r11 again; own checks pass and `make views` builds every view (runs/r13_rebuild.rst) |
 
 The requirements call the job done when the chip signs off and the shift
 simulation and the shift-mode IR check both pass. The two own checks pass
