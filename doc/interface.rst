@@ -76,7 +76,9 @@ Registers
 ---------
 
 Word addresses. Unlisted addresses read 0 and ignore writes. All registers
-reset to 0 except ``INT_COUNT``, which resets to 2.
+reset to 0 except ``INT_COUNT``, which resets to 2. ``REVISION`` and
+``SYNC_CTRL`` were added in release 1.1. In release 1.0 both addresses are
+unlisted, so a host can tell the releases apart by reading ``REVISION``.
 
 ======  ============  ====  ==========================================================
 addr    name          acc   fields
@@ -106,6 +108,9 @@ addr    name          acc   fields
 0x0015  CHIPS_SERVED  RO    [31:0] correlator jobs finished
 0x0016  BUSY_CYCLES   RO    [31:0] correlator busy cycles
 0x0017  SCRATCH       RW    [31:0] no function
+0x0018  REVISION      RO    0x00010001 (release 1.1: major [31:16], minor [15:0])
+0x0019  SYNC_CTRL     RW    [0] falling: 1 selects the falling edge of the
+                            synchronized ``sync_in``, 0 the rising edge
 ======  ============  ====  ==========================================================
 
 STATUS bits are set by their event and cleared by writing 1. An event in the
@@ -153,6 +158,8 @@ history read-modify-write and loop read     never together, since the loop engin
 soft reset during an SPI frame              the frame's request is dropped, and a read
                                             gives zero with the reset flag
 status clear and a new event, same cycle    the bit stays set
+``SYNC_CTRL`` write and an edge of the      the edge is judged by the old setting; the
+synchronized ``sync_in``, same core cycle   new one holds from the next cycle
 ``spi_cs_n`` rise inside a frame            the frame ends, a write is dropped, the
                                             request toggle does not change
 two writes to the same register             applied in frame order
@@ -184,7 +191,21 @@ starts at edge 1.
 Transmit keys
 -------------
 
-Every rising edge of the synchronized ``sync_in`` sets ``STATUS.sync_seen`` and
-restarts a 24-bit counter of core cycles (it stops at its maximum).
-``tx_key[i]`` is high while ``KEYi_OFFSET <= count < KEYi_OFFSET +
-KEYi_WIDTH``.
+Every active edge of the synchronized ``sync_in`` sets ``STATUS.sync_seen``
+and restarts a 24-bit counter of core cycles (it stops at its maximum). The
+active edge is the rising one while ``SYNC_CTRL.falling`` is 0, after reset,
+and the falling one while it is 1. ``tx_key[i]`` is high while
+``KEYi_OFFSET <= count < KEYi_OFFSET + KEYi_WIDTH``.
+
+An edge is a change between the last two samples of the synchronizer's
+output, so a write of ``SYNC_CTRL`` while ``sync_in`` is steady starts
+nothing, and an edge of the other polarity neither starts nor stops the
+counter. A falling edge reaches the counter and ``STATUS`` as many core
+cycles after the pin changes as a rising edge does. A soft reset returns
+``SYNC_CTRL`` to 0 like every other register.
+
+``sync_in`` must hold each level for at least two core cycles (17.0 ns), or
+an edge may be missed. The synchronizer and the previous level are reset by
+``rst_n`` alone, to 0, so a soft reset never makes an edge, and ``sync_in``
+held high across a chip reset gives one rising edge when the core reset
+ends.

@@ -847,3 +847,125 @@ The first routed layout missed the ``spi_clk`` limit at the slow corner
 (0.759 ns, with estimated parasitics) until the trees were balanced by the
 clock check's own measure (run r04). In r11 the hold repairs, the ECO
 stage's included, added 742 buffers of 8,022 um2, 0.90% of the cell area.
+
+Release 1.1
+-----------
+
+Release 1.1 adds two host registers to the frozen release 1.0 (commit
+80cd533) as a functional ECO on its routed database: ``REVISION`` at word
+address 0x0018, read only, 0x00010001, and ``SYNC_CTRL`` at 0x0019, whose
+bit 0 selects the falling edge of the synchronized ``sync_in`` (reset 0).
+doc/interface.rst gives their behaviour. The released RTL, bench, flow and
+database stay as they are, and ``make`` still builds release 1.0 exactly.
+
+RTL change
+~~~~~~~~~~
+
+Only ``control`` changes, by a patch in eco/ that make applies to a copy of
+the sources. Both registers are decoded on the whole 15-bit word address.
+
+* One new register, ``sync_falling``, on the core clock without a gate,
+  reset by the core reset, so a soft reset clears it. It is written at
+  ``execute`` of a write to 0x0019.
+* The sync edge becomes ``(level != previous) & (level != sync_falling)``,
+  which is the rising edge at 0 and the falling edge at 1. A change of
+  ``sync_falling`` with ``sync_in`` steady makes no edge.
+* Both addresses lie outside the 24-entry register block, where the read
+  mux gives zero, so their read words are ORed into the read data register's
+  input. Only bits 0 and 16 of that register change.
+
+Netlist change
+~~~~~~~~~~~~~~
+
+No tool computes a functional patch, so the ECO script edits the final
+database by name. It finds the registers of ``control`` by their names, which
+synthesis keeps, and the one sync-edge gate as the only logic load shared by
+the synchronizer's output and ``sync_previous``. It stops on anything else.
+
+=========================================  =====  ==========================================
+function                                   cells  kind
+=========================================  =====  ==========================================
+address is 0x0018 or 0x0019               5      three 4-input NORs, a NAND4, a NOR2B
+read data bit 16, ORed with 0x0018        2      NAND2B
+read data bit 0, ORed with 0x0018 and     3      NAND2B, NAND2
+0x0019 when ``sync_falling`` is set
+write enable and hold of ``sync_falling`` 2      AND4, MUX2
+``sync_falling``                          1      scan flop with reset (``sdfrbpq_1``)
+sync edge polarity                        2      XOR2 on each input of the edge gate
+total                                     15
+=========================================  =====  ==========================================
+
+The new register takes its clock and scan enable from ``sync_previous``,
+its neighbour in function and in the chain, and its reset from ``irq``.
+``sync_previous`` and the synchronizer are reset by ``rst_n`` alone, so
+that a soft reset with ``sync_in`` high makes no edge, while ``sync_falling``
+must follow the core reset like every other register. A soft reset thus
+clears ``sync_falling`` with the level and ``sync_previous`` left equal,
+which makes no edge either. Group B's scan enable reaches the new register
+through the pipelined enable, as for every group B register.
+
+Scan
+~~~~
+
+``control`` is in shift group B. The new register joins chain 5 directly
+after ``sync_previous``, which is also in group B on the core clock tree, so
+the link needs no lockup latch. Chain 5 grows from 971 to 972 registers, and the
+7,773 chain registers stay within one register of each other (five chains
+of 972, three of 971). The ECO script writes the changed chain definition, from which the
+shift simulation's patterns are made.
+
+Placement and routing
+~~~~~~~~~~~~~~~~~~~~~
+
+Every gap of the released rows holds a decap or fill cell. Each new cell
+starts at the mean place of the pins that it connects, the decap and fill
+cells within 15 um of it are taken out, every other cell is locked, and the
+detailed placer puts only the new cells on legal sites. Decaps go back where
+their place is still free, and fill cells close the rest. Nets with a new or
+changed pin lose their wires and are routed again by the incremental global
+router and the detailed router, which may also move the wires of
+neighbouring nets.
+
+The ECO holds the released layout to these bounds, which the sign-off
+configuration ``usbl_chip-eco1`` states as goals on its ``frozen`` figures:
+
+* no released cell moved or resized, and only decap and fill cells removed,
+* at most 40 cells added, new fill cells included,
+* at most 100 nets rerouted, about 30 with changed pins and the rest the
+  router's neighbours,
+* die, core, pins and pad ring unchanged, and the clock tree unchanged apart
+  from the new sink.
+
+Timing
+~~~~~~
+
+The new paths are short and lie inside group B's clock:
+
+* ``request_address`` to the read data register: five gate levels in place
+  of the read mux's, well inside 8.51 ns.
+* ``request_data[0]`` and ``execute`` to ``sync_falling``, through the AND4
+  and the MUX2.
+* ``sync_falling`` to ``status[3]`` and ``key_count``, one XOR2 ahead of the
+  released edge gate.
+* the scan link from ``sync_previous``, which has no logic between the
+  flops, as elsewhere in the chains.
+
+The ECO script times the changed layout in every mode at both corners with
+the sign-off run's extraction. Any hold miss on the new paths is repaired
+with delay cells on those pins alone, so that no released net is touched for
+timing.
+
+Verification
+~~~~~~~~~~~~
+
+* The bench, patched like the RTL, tests both registers and the falling
+  edge (``test=release``), and every released run passes unchanged apart
+  from the read of 0x0018, which is no longer an unlisted address.
+* The changed layout's netlist is proved equal to the patched RTL with scan
+  held off, by our own equivalence run and by the sign-off's equiv and rtl
+  checks.
+* The shift simulation runs through all eight chains of the changed
+  netlist, and the own checks of release 1.0 run again on the changed layout.
+* The sign-off configuration ``usbl_chip-eco1`` has release 1.0's limits, a
+  ``frozen`` table that starts at release 1.0's final DEF, and the goals
+  above.
