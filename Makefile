@@ -3,6 +3,8 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := all
 BUILD_DIR ?= build/layout
 THREADS ?= 8
+ECO1_DIR := build/eco1
+ECO1_SRC := $(ECO1_DIR)/src
 
 include tools/synth.mk
 include tools/equivalence.mk
@@ -10,6 +12,7 @@ include tools/pnr.mk
 include tools/checks.mk
 include tools/shift_sim.mk
 include tools/reset_sim.mk
+include tools/eco.mk
 
 SIGNOFF_CONFIG := signoff/usbl_chip.toml
 SIGNOFF_OUT ?= build/signoff
@@ -139,6 +142,31 @@ views: gds $(foreach corner,slow typ fast,$(BUILD_DIR)/8_final_$(corner).spef)
 	    $(PNR) -log $(VIEWS_DIR)/views_$$corner.log flow/views.tcl > /dev/null \
 	    || { tail -20 $(VIEWS_DIR)/views_$$corner.log; exit 1; }; \
 	done
+
+# RELEASE 1.1
+# The functional ECO's RTL and bench are release 1.0's files with the patches
+# of eco/ applied, in a copy under build/eco1/src, so that the released
+# sources stay as they are and every target above still builds release 1.0.
+ECO1_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO1_CONFIG := signoff/usbl_chip_eco1.toml
+
+.PHONY: eco1-sources eco1-bench
+eco1-sources: $(ECO1_SRC)/applied
+
+$(ECO1_SRC)/inputs.sha256: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(ECO1_PATCHES) rtl/*.v tb/* > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO1_SRC)/applied: $(ECO1_SRC)/inputs.sha256
+	rm -rf $(ECO1_SRC)/rtl $(ECO1_SRC)/tb $@
+	cp -r rtl tb $(ECO1_SRC)/
+	for patch in $(ECO1_PATCHES); do patch -s -d $(ECO1_SRC) -p1 < $$patch || exit 1; done
+	touch $@
+
+ECO1_BENCH_OUT ?= build/signoff_eco1_bench
+eco1-bench: eco1-sources
+	signoff run $(ECO1_CONFIG) --only design,bench --out $(ECO1_BENCH_OUT)
 
 # CONTINUOUS INTEGRATION
 # The bench with its coverage and mutants, the flow through global placement with the

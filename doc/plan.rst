@@ -929,10 +929,15 @@ neighbouring nets.
 The ECO holds the released layout to these bounds, which the sign-off
 configuration ``usbl_chip-eco1`` states as goals on its ``frozen`` figures:
 
-* no released cell moved or resized, and only decap and fill cells removed,
-* at most 40 cells added, new fill cells included,
-* at most 100 nets rerouted, about 30 with changed pins and the rest the
-  router's neighbours,
+* no released cell moved, resized or removed (the frozen check leaves decap
+  and fill cells out of its counts),
+* at most 20 cells added, the 15 of the change and up to five delay or
+  antenna cells,
+* at most 60 nets rerouted: the 15 new nets, about 30 released nets with a
+  new or changed pin (the 15 address bits, ``execute``, ``request_write``,
+  ``request_data[0]``, the two read data inputs, the level,
+  ``sync_previous``, and the clock leaf, reset and scan enable of the new
+  register), and the router's neighbours,
 * die, core, pins and pad ring unchanged, and the clock tree unchanged apart
   from the new sink.
 
