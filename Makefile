@@ -169,11 +169,11 @@ eco1-bench: eco1-sources
 	signoff run $(ECO1_CONFIG) --only design,bench --out $(ECO1_BENCH_OUT)
 
 # CONTINUOUS INTEGRATION
-# The bench with its coverage and mutants, the flow through global placement with the
-# early sign-off and the floorplan check, the equivalence of that placed
-# netlist with the RTL, and the model's self-checks. The last line counts
-# the steps that passed and failed.
-CI_STEPS := ci-model ci-bench ci-bench-bad-input ci-place ci-early ci-floorplan ci-equivalence
+# The bench with its coverage and mutants, the same for release 1.1, the
+# flow through global placement with the early sign-off and the floorplan
+# check, the equivalence of that placed netlist with the RTL, and the
+# model's self-checks. The last line counts the steps that passed and failed.
+CI_STEPS := ci-model ci-bench ci-eco1-bench ci-bench-bad-input ci-place ci-early ci-floorplan ci-equivalence
 .PHONY: $(CI_STEPS)
 
 ci:
@@ -193,6 +193,11 @@ ci-bench-bad-input:
 # Coverage joined the bench step at RTL freeze.
 ci-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BENCH_OUT)
+
+# Release 1.1's patched RTL and bench, with coverage and mutants. Its layout
+# starts from release 1.0's final database, which CI does not build.
+ci-eco1-bench: eco1-sources
+	signoff run $(ECO1_CONFIG) --only design,bench,coverage,mutants --out $(ECO1_BENCH_OUT)
 
 ci-place: place
 

@@ -180,3 +180,92 @@ netlist and the bench runs on the RTL and on its routed netlist, and passed.
        it plus the chip sum, and the sweep must see both and reach 205 ns
        past the last write before its job. Fails where the host may start during
        a job (``make bench-bad-host-during-job``).
+
+Release 1.1 review
+------------------
+
+The plan of the release 1.1 ECO (specification, section Release 1.1) had a
+review of its own before the layout change, on the requirements and the
+specification alone. The plan and doc/interface.rst were fixed as given
+below. Run r14 is the ECO's layout and sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The plan took the new register's reset from ``sync_previous``, which
+       is reset by ``rst_n`` alone. A soft reset would then leave
+       ``SYNC_CTRL`` at 1. Had ``sync_previous`` been on the core reset
+       instead, a soft reset with ``sync_in`` high and ``SYNC_CTRL`` at 1
+       would make an edge that the pin never had.
+     - high
+     - The register takes its reset from ``irq``, on the core reset, and
+       ``sync_previous`` stays on ``rst_n``, so a soft reset clears
+       ``SYNC_CTRL`` with the level and the previous level left equal. The
+       interface states that no soft reset makes an edge and what a chip
+       reset with ``sync_in`` high does.
+     - Bench ``test=release``: soft reset with ``SYNC_CTRL`` at 1 and
+       ``sync_in`` low and high, reading 0 back and finding no
+       ``sync_seen``. Equivalence of the ECO netlist with the patched RTL.
+   * - E2
+     - The bound of 40 added cells would not hold if fill cells counted,
+       and about 40 nets, not 30, have changed pins.
+     - medium
+     - The bounds follow the sign-off's counts, which leave decap and fill
+       cells out: 20 cells added, none removed, resized or moved, 60 nets
+       rerouted.
+     - Sign-off ``frozen`` and ``goals`` of ``usbl_chip-eco1`` (run r14:
+       15 cells added, 44 nets rerouted).
+   * - E3
+     - A 15 um window around a starting place may hold no 35-site run for
+       the scan flop.
+     - medium
+     - The script stops if a new cell cannot be placed, and logs every new
+       cell's starting place, final place and displacement. In run r14 the
+       scan flop moved 9.27 um from its starting place and no other new cell
+       more than 6.01 um.
+     - ECO script log, sign-off ``placement`` and ``frozen``.
+   * - E4
+     - A write of ``SYNC_CTRL`` in the same cycle as a pin change was not
+       defined against the synchronized edge, and no pulse width was given.
+     - medium
+     - The meeting row names the synchronized edge, and ``sync_in`` must
+       hold each level for two core cycles.
+     - Bench ``test=release``: a write meeting a rising and a falling edge,
+       swept one core cycle a step.
+   * - E5
+     - Several new behaviours had no named test: a polarity change with a
+       steady level, writes to ``REVISION``, bits 31 to 1 of ``SYNC_CTRL``,
+       a soft reset, the first access after each reset, ``REVISION`` during
+       a soft reset, and address aliases of 0x0018 and 0x0019.
+     - medium
+     - Each is a check of the new bench run.
+     - Bench ``test=release`` (aliases 0x0038, 0x0039, 0x00F8, 0x00F9,
+       0x0179, 0x1119, 0x2419, 0x4C19, 0x7C18, 0x7C19), sign-off
+       ``mutants`` on the patched RTL.
+   * - E6
+     - No target wrote the hand-off views of release 1.1, so its netlist
+       could leave with release 1.0's chain definition.
+     - medium
+     - ``make eco1-views`` writes every view from the changed layout, the
+       chain definition included.
+     - Shift simulation on the changed netlist and chain definition
+       (``make eco1-simulations``).
+   * - E7
+     - The plan counted four chains of 972 after the ECO. With 7,772
+       registers in the chains before it, the result is five of 972 and
+       three of 971. A chain definition traced from a miswired netlist
+       could also pass.
+     - low
+     - The count is corrected. The changed definition is release 1.0's with
+       the one insertion, and the script stops unless it inserts exactly
+       once.
+     - Shift simulation on the changed layout: 7,773 register values a
+       load, none differing (run r14), and the floorplan check's chain
+       balance.

@@ -257,6 +257,7 @@ foreach pass {1 2} {
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     lappend placed_new $inst
+    set start_place([$inst getName]) [list $x $y]
   }
 }
 if {[llength $placed_new] != [llength $new_cells]} {
@@ -331,8 +332,10 @@ puts "eco: [llength $removed_places] decap and fill cells taken out, $restored p
 
 foreach inst $new_cells {
   lassign [$inst getLocation] x y
-  puts [format "eco: placed %-45s %-18s at %.2f %.2f" [$inst getName] [[$inst getMaster] getName] \
-    [expr {$x / double($microns)}] [expr {$y / double($microns)}]]
+  lassign $start_place([$inst getName]) start_x start_y
+  set moved [expr {(abs($x - $start_x) + abs($y - $start_y)) / double($microns)}]
+  puts [format "eco: placed %-45s %-18s at %8.2f %8.2f, %5.2f um from its start" [$inst getName] \
+    [[$inst getMaster] getName] [expr {$x / double($microns)}] [expr {$y / double($microns)}] $moved]
 }
 
 # NETS TO REROUTE
