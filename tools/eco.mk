@@ -41,7 +41,7 @@ eco1-gds: eco1-synth $(ECO1_LAYOUT)/usbl_chip.gds
 # The changed layout's netlist against the patched RTL, with scan held off
 eco1-equivalence: eco1-synth $(ECO1_LAYOUT)/8_final.v
 	$(MAKE) --no-print-directory eqcheck-netlist SYNTH_DIR=$(ECO1_SYNTH_DIR) SYNTH_FILES="$(ECO1_RTL)" \
-	  EQ_NETLIST=$(ECO1_LAYOUT)/8_final.v
+	  EQ_NETLIST=$(ECO1_LAYOUT)/8_final.v EQ_FREE_REGISTERS=1
 
 # EXTRACTION AND TIMING
 # The changed layout is extracted and timed the way release 1.0's final
@@ -61,3 +61,81 @@ $(ECO1_LAYOUT)/8_final_timing.rpt: $(ECO1_LAYOUT)/8_final.odb $(ECO1_SPEF) $(SDC
 	  SPEF_FAST=$(abspath $(ECO1_LAYOUT))/8_final_fast.spef $(PNR) -log $@.log flow/timing.tcl > /dev/null \
 	  || { tail -20 $@.log; exit 1; }
 	grep -v '^\[\|^read ' $@.log > $@
+
+# Setup and hold at the endpoints that the ECO changed
+.PHONY: eco1-paths
+eco1-paths: $(ECO1_LAYOUT)/8_final.odb $(ECO1_SPEF)
+	$(PNR_ENV) TIMING_DB=$(abspath $<) SPEF_SLOW=$(abspath $(ECO1_LAYOUT))/8_final_slow.spef \
+	  SPEF_FAST=$(abspath $(ECO1_LAYOUT))/8_final_fast.spef $(PNR) -log $(ECO1_LAYOUT)/paths.log eco/eco1_paths.tcl > /dev/null \
+	  || { tail -20 $(ECO1_LAYOUT)/paths.log; exit 1; }
+	sed -n '/^endpoint/,$$p' $(ECO1_LAYOUT)/paths.log | grep -v '^\['
+
+# OWN CHECKS
+# Release 1.0's own checks on the changed layout, each in the ECO's folders:
+# the shift, capture and reset simulations of its netlist and chain
+# definition, and the clock, hold, floorplan, IR, output hold, wire layer
+# and clock gating figures. The SPEF and the functional activity come from
+# the ECO's sign-off run, which runs first.
+ECO1_SIGNOFF_OUT = build/signoff/usbl_chip-eco1
+ECO1_SIGNOFF_SPEF = $(ECO1_SIGNOFF_OUT)/parasitics
+ECO1_CHECK_VARS = DFT_DIR=$(ECO1_DIR)/dft CHECKS_DIR=$(ECO1_DIR)/checks \
+  SHIFT_DB=$(ECO1_LAYOUT)/8_final.odb SHIFT_CHAINS=$(ECO1_LAYOUT)/scan_chains.txt \
+  SCAN_CHAINS=$(ECO1_LAYOUT)/scan_chains.txt CLOCK_DB=$(ECO1_LAYOUT)/8_final.odb \
+  HOLD_DB=$(ECO1_LAYOUT)/8_final.odb FLOORPLAN_DB=$(ECO1_LAYOUT)/8_final.odb IR_DB=$(ECO1_LAYOUT)/8_final.odb \
+  RESET_SYNTH_NETLIST=$(ECO1_SYNTH) SHIFT_ACTIVITY=$(ECO1_DIR)/dft/shift_activity.vcd \
+  SIGNOFF_ACTIVITY=$(ECO1_SIGNOFF_OUT)/activity/activity.tcl \
+  SPEF_SLOW=$(ECO1_SIGNOFF_SPEF)/slow_1p08V_125C.spef SPEF_FAST=$(ECO1_SIGNOFF_SPEF)/fast_1p32V_m40C.spef \
+  SPEF_TYPICAL=$(ECO1_SIGNOFF_SPEF)/typ_1p20V_25C.spef
+
+.PHONY: eco1-own-checks eco1-simulations eco1-views
+eco1-simulations: eco1-synth $(ECO1_LAYOUT)/8_final.odb
+	$(MAKE) --no-print-directory shift-sim reset-sim $(ECO1_CHECK_VARS)
+
+eco1-own-checks: eco1-simulations
+	$(MAKE) --no-print-directory -k checks spi-output-hold $(ECO1_CHECK_VARS)
+	python3 scripts/check_wire_layers.py $(ECO1_LAYOUT)/8_final.def
+	python3 scripts/clock_gating.py $(ECO1_LAYOUT)/8_final.v
+
+# HAND-OFF VIEWS
+# The views of release 1.1, from the changed layout, as `make views` writes
+# release 1.0's.
+ECO1_VIEWS_DIR ?= build/views_eco1
+eco1-views: eco1-gds $(ECO1_SPEF)
+	mkdir -p $(ECO1_VIEWS_DIR)
+	cp $(ECO1_LAYOUT)/usbl_chip.gds $(ECO1_LAYOUT)/8_final.def $(ECO1_LAYOUT)/scan_chains.txt $(ECO1_VIEWS_DIR)/
+	cp $(ECO1_LAYOUT)/8_final.v $(ECO1_VIEWS_DIR)/usbl_chip.v
+	cp constraints/*.sdc $(ECO1_VIEWS_DIR)/
+	for corner in slow typ fast; do \
+	  BUILD_DIR=$(abspath $(ECO1_LAYOUT)) SDC=$(abspath $(SDC)) VIEWS_DIR=$(abspath $(ECO1_VIEWS_DIR)) VIEW_CORNER=$$corner \
+	    $(PNR) -log $(ECO1_VIEWS_DIR)/views_$$corner.log flow/views.tcl > /dev/null \
+	    || { tail -20 $(ECO1_VIEWS_DIR)/views_$$corner.log; exit 1; }; \
+	done
+
+# SHIFT SIMULATION BAD INPUTS
+# Release 1.0's bad inputs on the changed netlist, and two of the ECO's own.
+# Patterns made from release 1.0's chain definition, without the new
+# register, must stop the simulation, which counts the registers of the
+# changed netlist. A netlist in which the new register's successor still
+# takes its scan data from sync_previous, as before the ECO, must miss on
+# scan_out[5].
+ECO1_SHIFT_BAD = $(ECO1_DIR)/dft/bad_input
+.PHONY: eco1-shift-sim-bad-input
+eco1-shift-sim-bad-input: eco1-simulations
+	$(MAKE) --no-print-directory shift-sim-bad-input $(ECO1_CHECK_VARS) THREADS=$(THREADS)
+	@mkdir -p $(ECO1_SHIFT_BAD)
+	python3 scripts/shift_patterns.py $(BUILD_DIR)/scan_chains.txt $(ECO1_SHIFT_BAD)/release_1_0_data > /dev/null
+	if poppy sim --top shift_tb --seed 1 --threads $(SHIFT_THREADS) -DFUNCTIONAL +incdir+$(ECO1_DIR)/dft/shift_data \
+	  -f $(ECO1_DIR)/dft/shift.f +data=$(ECO1_SHIFT_BAD)/release_1_0_data/shift +report_limit=100000 \
+	  > $(ECO1_SHIFT_BAD)/release_1_0_run.log 2>&1; then echo "shift simulation passed release 1.0's chain definition"; exit 1; fi
+	grep -q "^FATAL: .*lists fewer than 7773 registers" $(ECO1_SHIFT_BAD)/release_1_0_run.log
+	@grep -m 1 "^FATAL" $(ECO1_SHIFT_BAD)/release_1_0_run.log
+	python3 scripts/netlist_edit.py bypass-entry $(ECO1_DIR)/dft/usbl_chip_scan.v $(ECO1_LAYOUT)/scan_chains.txt \
+	  $(ECO1_SHIFT_BAD)/unlinked_netlist.v --entry 'u_core.u_control.sync_falling$$_DFFE_PN0P_'
+	sed 's#^$(ECO1_DIR)/dft/usbl_chip_scan.v$$#$(ECO1_SHIFT_BAD)/unlinked_netlist.v#' $(ECO1_DIR)/dft/shift.f > $(ECO1_SHIFT_BAD)/unlinked.f
+	grep -q -x "$(ECO1_SHIFT_BAD)/unlinked_netlist.v" $(ECO1_SHIFT_BAD)/unlinked.f
+	if poppy sim --top shift_tb --seed 1 --threads $(SHIFT_THREADS) -DFUNCTIONAL +incdir+$(ECO1_DIR)/dft/shift_data \
+	  -f $(ECO1_SHIFT_BAD)/unlinked.f +data=$(ECO1_DIR)/dft/shift_data/shift +report_limit=100000 \
+	  > $(ECO1_SHIFT_BAD)/unlinked_run.log 2>&1; then echo "shift simulation passed the new register left out of chain 5"; exit 1; fi
+	grep -q "^MISMATCH cycle .* scan_out\[5\]" $(ECO1_SHIFT_BAD)/unlinked_run.log
+	@grep -m 2 "^MISMATCH" $(ECO1_SHIFT_BAD)/unlinked_run.log
+	@echo "shift simulation failed on both of the ECO's bad inputs, as it must"
