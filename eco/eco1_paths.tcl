@@ -1,0 +1,40 @@
+set flow_dir [file join [file dirname [info script]] .. flow]
+source $flow_dir/libraries.tcl
+source $flow_dir/timing_report.tcl
+read_corner_libraries
+read_db $::env(TIMING_DB)
+read_sdc $::env(SDC)
+source $flow_dir/modes.tcl
+read_corner_spefs $::env(SPEF_SLOW) $::env(SPEF_FAST)
+
+# CHANGED ENDPOINTS
+# The registers whose data or scan input the ECO changed, and the loads of
+# the new sync edge.
+set endpoints {
+  {u_core.u_control.sync_falling$_DFFE_PN0P_/D}
+  {u_core.u_control.sync_falling$_DFFE_PN0P_/SCD}
+  {u_core.u_control.request_data\[15\]$_DFF_PN0_/SCD}
+  {u_core.u_control.spi_read_data\[0\]$_DFF_PN0_/D}
+  {u_core.u_control.spi_read_data\[16\]$_DFF_PN0_/D}
+}
+puts [format "%-52s %-13s %8s %8s" endpoint scene setup hold]
+foreach endpoint $endpoints {
+  set pin [get_pins $endpoint]
+  if {[llength $pin] != 1} {
+    error "eco paths: no pin $endpoint"
+  }
+  foreach scene {func_slow func_fast shift_slow shift_fast capture_slow capture_fast} {
+    set setup [lindex [find_timing_paths -to $pin -path_delay max -scenes $scene] 0]
+    set hold [lindex [find_timing_paths -to $pin -path_delay min -scenes $scene] 0]
+    set setup_text [expr {$setup eq "" ? "none" : [format %.3f [expr {[$setup slack] * 1e9}]]}]
+    set hold_text [expr {$hold eq "" ? "none" : [format %.3f [expr {[$hold slack] * 1e9}]]}]
+    puts [format "%-52s %-13s %8s %8s" $endpoint $scene $setup_text $hold_text]
+  }
+}
+
+# SYNC EDGE LOADS
+# The worst paths through the new polarity gates, in the functional mode.
+foreach scene {func_slow func_fast} {
+  report_checks -through [get_pins {u_eco1_sync_level_polarity/X u_eco1_sync_previous_polarity/X}] \
+    -path_delay min_max -scenes $scene -format end
+}
