@@ -30,7 +30,10 @@ def replace_pin(text, instances, name, pin, value):
     pattern = re.compile(r"\." + pin + r"\(\s*[^()]*?\s*\)")
     if len(pattern.findall(body)) != 1:
         sys.exit(f"{name}: pin {pin} not found once")
-    return text[:start] + pattern.sub(f".{pin}({value})", body) + text[end:]
+    # An escaped name ends at white space, and its backslash is no escape here
+    if value.startswith("\\") and not value.endswith(" "):
+        value += " "
+    return text[:start] + pattern.sub(lambda match: f".{pin}({value})", body) + text[end:]
 
 
 # SCAN DATA INPUT CUT
