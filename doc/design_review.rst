@@ -218,10 +218,9 @@ below. Run r14 is the ECO's layout and sign-off.
        and about 40 nets, not 30, have changed pins.
      - medium
      - The bounds follow the sign-off's counts, which leave decap and fill
-       cells out: 20 cells added, none removed, resized or moved, 60 nets
-       rerouted.
-     - Sign-off ``frozen`` and ``goals`` of ``usbl_chip-eco1`` (run r14:
-       15 cells added, 44 nets rerouted).
+       cells out: 20 cells added (16 of the change), none removed,
+       resized or moved, 60 nets rerouted.
+     - Sign-off ``frozen`` and ``goals`` of ``usbl_chip-eco1``.
    * - E3
      - A 15 um window around a starting place may hold no 35-site run for
        the scan flop.

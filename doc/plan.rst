@@ -886,14 +886,21 @@ the synchronizer's output and ``sync_previous``. It stops on anything else.
 function                                   cells  kind
 =========================================  =====  ==========================================
 address is 0x0018 or 0x0019               5      three 4-input NORs, a NAND4, a NOR2B
+address is 0x0019                         1      AND2
 read data bit 16, ORed with 0x0018        2      NAND2B
 read data bit 0, ORed with 0x0018 and     3      NAND2B, NAND2
 0x0019 when ``sync_falling`` is set
-write enable and hold of ``sync_falling`` 2      AND4, MUX2
+write enable and hold of ``sync_falling`` 2      AND3, MUX2
 ``sync_falling``                          1      scan flop with reset (``sdfrbpq_1``)
 sync edge polarity                        2      XOR2 on each input of the edge gate
-total                                     15
+total                                     16
 =========================================  =====  ==========================================
+
+Address bit 0 feeds the AND2 alone, and the other gates take the decoded
+0x0019 from it. Its register already drives six inputs, and the kit's
+Liberty allows eight (run r14 fed bit 0 to three gates and failed the
+sign-off's fanout item). The script stops if any net that a new cell reads
+drives more than eight inputs.
 
 The new register takes its clock and scan enable from ``sync_previous``,
 its neighbour in function and in the chain, and its reset from ``irq``.
@@ -931,9 +938,9 @@ configuration ``usbl_chip-eco1`` states as goals on its ``frozen`` figures:
 
 * no released cell moved, resized or removed (the frozen check leaves decap
   and fill cells out of its counts),
-* at most 20 cells added, the 15 of the change and up to five delay or
+* at most 20 cells added, the 16 of the change and up to four delay or
   antenna cells,
-* at most 60 nets rerouted: the 15 new nets, about 30 released nets with a
+* at most 60 nets rerouted: the 16 new nets, about 30 released nets with a
   new or changed pin (the 15 address bits, ``execute``, ``request_write``,
   ``request_data[0]``, the two read data inputs, the level,
   ``sync_previous``, and the clock leaf, reset and scan enable of the new

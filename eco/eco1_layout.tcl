@@ -184,10 +184,16 @@ add_cell u_eco1_address_miss sg13g2_nand4_1 [list \
 add_cell u_eco1_address_hit sg13g2_nor2b_1 [list \
   A eco1_address_miss B_N $address(3) Y eco1_address_hit]
 
+# ADDRESS 0x0019
+# Bit 0 of the address feeds this one gate, since its register already
+# drives six loads and the kit allows eight.
+add_cell u_eco1_sync_ctrl_hit sg13g2_and2_1 [list \
+  A eco1_address_hit B $address(0) X eco1_sync_ctrl_hit]
+
 # READ DATA BIT 16
 # REVISION's bit 16 at 0x0018
 add_cell u_eco1_revision_miss sg13g2_nand2b_1 [list \
-  A_N $address(0) B eco1_address_hit Y eco1_revision_miss]
+  A_N eco1_sync_ctrl_hit B eco1_address_hit Y eco1_revision_miss]
 add_cell u_eco1_read_data_16 sg13g2_nand2b_1 [list \
   A_N $read_data_16_next B eco1_revision_miss Y eco1_read_data_16_next]
 reconnect $read_data_16 D eco1_read_data_16_next
@@ -195,7 +201,7 @@ reconnect $read_data_16 D eco1_read_data_16_next
 # READ DATA BIT 0
 # REVISION's bit 0 at 0x0018, sync_falling at 0x0019
 add_cell u_eco1_bit_0_value sg13g2_nand2b_1 [list \
-  A_N $sync_falling_net B $address(0) Y eco1_bit_0_value]
+  A_N $sync_falling_net B eco1_sync_ctrl_hit Y eco1_bit_0_value]
 add_cell u_eco1_bit_0_miss sg13g2_nand2_1 [list \
   A eco1_address_hit B eco1_bit_0_value Y eco1_bit_0_miss]
 add_cell u_eco1_read_data_0 sg13g2_nand2b_1 [list \
@@ -203,8 +209,8 @@ add_cell u_eco1_read_data_0 sg13g2_nand2b_1 [list \
 reconnect $read_data_0 D eco1_read_data_0_next
 
 # SYNC_CTRL WRITE
-add_cell u_eco1_sync_ctrl_write sg13g2_and4_1 [list \
-  A eco1_address_hit B $address(0) C $execute D $request_write X eco1_sync_ctrl_write]
+add_cell u_eco1_sync_ctrl_write sg13g2_and3_1 [list \
+  A eco1_sync_ctrl_hit B $execute C $request_write X eco1_sync_ctrl_write]
 add_cell u_eco1_sync_falling_mux sg13g2_mux2_1 [list \
   A0 $sync_falling_net A1 $request_data_0 S eco1_sync_ctrl_write X eco1_sync_falling_next]
 
@@ -217,6 +223,26 @@ add_cell u_eco1_sync_previous_polarity sg13g2_xor2_1 [list \
   A [$sync_previous_net getName] B $sync_falling_net X eco1_sync_previous_polarity]
 reconnect $edge_gate_name B eco1_sync_level_polarity
 reconnect $edge_gate_name A_N eco1_sync_previous_polarity
+
+# FANOUT
+# Every net that a new cell reads stays within the kit's fanout of eight.
+foreach inst $new_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal] || $net eq $clock_net || $net eq $scan_enable_net || $net eq $core_reset_net} {
+      continue
+    }
+    set loads 0
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads > 8} {
+      error "eco: net [$net getName] drives $loads inputs, more than 8"
+    }
+  }
+}
 
 puts "eco: [llength $new_cells] cells added, edge gate $edge_gate_name, scan link $sync_previous -> $sync_falling_name -> $scan_next"
 

@@ -22,7 +22,7 @@ except = ["u_core.u_control.sync_falling$_DFFE_PN0P_"]
 reason = "Release 1.1 adds two registers to release 1.0's routed layout. Only new cells are placed, among the decap and fill cells that give way to them, and only nets with new or changed pins are routed again. The one new register, sync_falling (SYNC_CTRL), is a new sink of group B's core clock tree."
 
 # ECO BOUNDS
-# The 15 cells of the change and up to five delay or antenna cells; no
+# The 16 cells of the change and up to four delay or antenna cells; no
 # released cell removed, resized or moved; the nets with new or changed pins
 # (about 45) and some of their neighbours
 [[goal]]
