@@ -85,7 +85,7 @@ $(BUILD_DIR)/5_place.def: $(BUILD_DIR)/5_place.odb
 # SIGN-OFF
 # The whole chip from a clean checkout: synthesis, layout, GDS, then the
 # sign-off command and the project's own checks of the targets it does not
-# measure.
+# measure, for release 1.0 and then for the release 1.1 ECO.
 SIGNOFF_FLAGS ?=
 signoff-run: gds
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
@@ -101,7 +101,7 @@ own-checks: gds
 	  SPEF_TYPICAL=$(SIGNOFF_SPEF)/typ_1p20V_25C.spef
 
 signoff: gds
-	$(MAKE) signoff-run own-checks timing-report -k
+	$(MAKE) signoff-run own-checks timing-report eco1-signoff -k
 
 # WIRE LAYERS
 # Sign-off's top_layer item also counts the pad cells' and bond pads' own
@@ -163,6 +163,15 @@ $(ECO1_SRC)/applied: $(ECO1_SRC)/inputs.sha256
 	cp -r rtl tb $(ECO1_SRC)/
 	for patch in $(ECO1_PATCHES); do patch -s -d $(ECO1_SRC) -p1 < $$patch || exit 1; done
 	touch $@
+
+# The ECO's whole sign-off, on the changed layout of release 1.0's database,
+# then the own checks and the equivalence with the patched RTL.
+.PHONY: eco1-signoff-run eco1-signoff
+eco1-signoff-run: eco1-gds
+	signoff run $(ECO1_CONFIG) $(SIGNOFF_FLAGS)
+
+eco1-signoff: eco1-gds
+	$(MAKE) eco1-signoff-run eco1-own-checks eco1-timing-report eco1-paths eco1-equivalence eco1-shift-sim-bad-input -k
 
 ECO1_BENCH_OUT ?= build/signoff_eco1_bench
 eco1-bench: eco1-sources
