@@ -229,3 +229,22 @@ reason = "The Kalman unit holds the state store lock from its first grant, so th
 module = "sincos"
 text = ["default: quarter_wave = 11'd0;"]
 reason = "The table index is a[5:0] or 64 - a[5:0], so it never exceeds 64."
+
+# RELEASE 1.1 FAULTS
+# Each spoils the patched control unit in the build's copy of the sources,
+# where no mutant of the draw lands, and the release run must fail.
+[[fault]]
+name = "sync_ctrl_alias"
+build = "sed -i 's/(request_address == ADDRESS_SYNC_CTRL)/(request_address[4:0] == ADDRESS_SYNC_CTRL[4:0])/' build/eco1/src/rtl/control.v"
+fails = "bench:run/test=release"
+
+[[fault]]
+name = "fixed_polarity"
+build = "sed -i 's/^  assign sync_edge = sync_falling ? .*/  assign sync_edge = sync_level \\& ~sync_previous;/' build/eco1/src/rtl/control.v"
+fails = "bench:run/test=release"
+
+[[fault]]
+name = "revision_value"
+build = "sed -i \"s/REVISION_VALUE    = 32'h00010001/REVISION_VALUE    = 32'h00010000/\" build/eco1/src/rtl/control.v"
+fails = "bench:run/test=release"
+
