@@ -226,7 +226,7 @@ below. Run r14 is the ECO's layout and sign-off.
        the scan flop.
      - medium
      - The script stops if a new cell cannot be placed, and logs every new
-       cell's starting place, final place and displacement. In run r14 the
+       cell's starting place, final place and displacement. In runs r14 and r15 the
        scan flop moved 9.27 um from its starting place and no other new cell
        more than 6.01 um.
      - ECO script log, sign-off ``placement`` and ``frozen``.

@@ -307,6 +307,29 @@ groups as follows:
      ...
      973 latch scan_lockup_1 B
 
+Release 1.1
+-----------
+
+Release 1.1 keeps release 1.0's die, core, pad ring, pins and clock tree;
+the sign-off's frozen check compares each with release 1.0's final DEF and
+finds no change but the one new clock sink. What an integrator sees:
+
+* Two registers, ``REVISION`` (0x0018, 0x00010001) and ``SYNC_CTRL``
+  (0x0019), given in the Interface document. Software can read
+  ``REVISION`` to tell the releases apart, since release 1.0 reads 0 there.
+* Chain 5 has 972 registers instead of 971. The new register,
+  ``u_core.u_control.sync_falling$_DFFE_PN0P_``, follows
+  ``u_core.u_control.sync_previous$_DFF_PN0_`` at position 546, and every
+  later element of chain 5 moves up by one. Patterns made for release 1.0
+  do not fit release 1.1.
+* 16 cells are added among the cells of ``control``, between 1,320 and
+  1,480 um in x and 1,230 and 1,460 um in y (die coordinates).
+
+``make eco1-views`` writes release 1.1's views into ``build/views_eco1``,
+the same set as ``make views`` writes for release 1.0 and from the same
+scripts, with the changed layout's GDS, netlist, DEF, SPEF and chain
+definition.
+
 Open items
 ----------
 

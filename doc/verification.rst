@@ -173,3 +173,45 @@ equivalence rests on the arguments and is not proved.
   ``kalman_start`` until the history moves to its next channel, well after
   the Kalman unit has read its state words, so the same address results.
   In the steps that set no address the unit does not request the store.
+
+Release 1.1
+-----------
+
+Release 1.1 tests the patched RTL with the patched bench, both applied to
+copies under build/eco1/src (``make eco1-sources``). The bench patch changes
+one line of the released runs, the read of 0x0018 in the registers run's
+list of unlisted addresses, which now reads 0x001A, and adds a twelfth run.
+
+==========  ==============================================================
+run         checks
+==========  ==============================================================
+release     ``REVISION`` and ``SYNC_CTRL`` after ``rst_n`` and after a soft
+            reset, each in the first frame after the reset; writes to
+            ``REVISION`` ignored; bits 31 to 1 of ``SYNC_CTRL`` read 0;
+            aliases of both addresses unlisted; the falling edge against
+            the rising one (``irq`` latency and both ``tx_key`` traces over
+            120 cycles, equal); an edge of the other polarity neither
+            starting nor stopping the count; a polarity change with
+            ``sync_in`` steady high and low starting nothing; a
+            ``SYNC_CTRL`` write meeting an edge, swept one core cycle a
+            step; a soft reset with ``sync_in`` high making no edge; a
+            write dropped during a soft reset; ``REVISION`` read during a
+            soft reset giving zero with the reset flag
+==========  ==============================================================
+
+The run was written from the Interface document alone. Built against
+release 1.0's RTL it fails 27 of its checks, so it tells the releases
+apart. Its write-meets-edge sweep assumes that a write to ``SYNC_CTRL``
+lands in the same core cycle after its request as a write to ``STATUS``,
+which the Interface document implies but does not state, and it sweeps two
+of the four write and edge combinations (0 to 1 with a rising edge, 1 to 0
+with a falling edge). The falling and rising latencies were compared at one
+phase of ``sync_in`` against the core clock.
+
+In the ECO's sign-off runs the twelve runs pass, lines are covered 1,390
+of 1,390 and branches 658 of 661 (the three ``else`` arms given above), and
+the mutants check caught 29 of 30 overall and 18 of 20 in control logic,
+with the same three survivors as release 1.0. No mutant of the draw lies in
+the new logic of ``control``, so the mutants say nothing about it either
+way; the release run's checks are its test.
+
