@@ -173,6 +173,14 @@ eco1-signoff-run: eco1-gds
 eco1-signoff: eco1-gds
 	$(MAKE) eco1-signoff-run eco1-own-checks eco1-timing-report eco1-paths eco1-equivalence eco1-shift-sim-bad-input -k
 
+# The cells around the ECO, the new ones in red, for the documents
+# (doc/eco1_area.png is this picture of the run that the README names).
+.PHONY: eco1-picture
+eco1-picture: $(ECO1_DIR)/layout/8_final.def scripts/placement_picture.py
+	python3 scripts/placement_picture.py $< $(ECO1_DIR)/eco1_area.png \
+	  --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef --area 1310 1220 1490 1470 \
+	  --highlight 'u_eco1_*' --highlight 'u_core.u_control.sync_falling*' --scale 3
+
 ECO1_BENCH_OUT ?= build/signoff_eco1_bench
 eco1-bench: eco1-sources
 	signoff run $(ECO1_CONFIG) --only design,bench --out $(ECO1_BENCH_OUT)
