@@ -30,16 +30,31 @@ r12    80cd533  release run   +0.714    0        +0.096   0         0      0.889
                 (r11 layout)
 r13    9ca911f  GDS and       +0.714    0        +0.096   0         0      0.889
                 sign-off
+r14    255b25b  ECO GDS and   +0.714    0        +0.096   n/r       0      0.889
+                sign-off
+r15    74a2ab7  ECO GDS and   +0.714    0        +0.096   n/r       0      0.889
+                sign-off
+r16    6603b94  release run   +0.714    0        +0.096   n/r       0      0.889
+                (r15 layout)
 =====  =======  ============  ========  =======  =======  ========  =====  ===============
 
-signoff.csv holds the figures of the last whole sign-off run, written by
-``signoff run --record`` (run r11, from a clean clone). The sign-off's
-record check compares later runs with it.
+signoff.csv holds the figures of the last whole sign-off run of each
+configuration, written by ``signoff run --record``: run r11 for release 1.0
+(``usbl_chip``) and run r15 for the release 1.1 ECO (``usbl_chip-eco1``),
+each from a clean clone. The sign-off's record check compares later runs
+with them.
+
+r14 to r16 are the release 1.1 ECO on release 1.0's final database
+(runs/r14_r16_release_1_1.rst). Their incremental global route reports no
+overflow figure (n/r); the detailed router ended with no violation in each.
+DRC is the sign-off deck on the ECO's GDS. r14 failed the
+fanout item, r15 is the fixed ECO from a clean clone, recorded, and r16 the
+release run on r15's layout.
 
 Records: r01_taps_trial.rst, r02_first_routed_chip.rst, r04_r05_closure.rst,
 r06_signoff_open.rst, r07_extra_rules.rst, r08_second_review.rst,
 r09_tie_cells.rst, r11_eco.rst, r12_release.rst,
-r13_rebuild.rst. r08 is the
+r13_rebuild.rst, r14_r16_release_1_1.rst. r08 is the
 whole sign-off of the r07 layout again, with the bench runs of the second
 plan review. r09 places the SRAMs' tie cells in their channels, which
 clears the floorplan check's last miss, and r10 signs off r09's layout
