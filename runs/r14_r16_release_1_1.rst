@@ -108,6 +108,26 @@ No hold cell was needed. The flow's final timing report on the ECO layout
 reads the same worst slacks as release 1.0's (+0.711 ns setup, +0.097 ns
 hold).
 
+r16: release run
+----------------
+
+r16 is ``signoff run signoff/usbl_chip_eco1.toml --release`` on r15's
+layout, in r15's clone brought to commit 6603b94, which adds the three
+faults and the recorded figures. The release bars count every open item as
+a failure, so the ``top_layer`` row fails it, as expected:
+
+.. code-block:: text
+
+   FAIL  routing      5 of 6 items passed, 1538 s
+         fail top_layer: 42 nets above Metal5: adc_clk on TopMetal2 at 105.000 1380.000 um, ...
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  faults       3 of 3 items passed, 262 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF FAIL usbl_chip-eco1 (not signed off): 30 passed; failed: routing; not applicable: lock, rebuilt, levels
+
+Every other check passed, the three faults were caught, and the record check
+found each of r15's figures again.
+
 Own checks on r15
 -----------------
 

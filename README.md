@@ -59,7 +59,8 @@ each configuration, and scripts/check_wire_layers.py stands in for it: it
 finds every routed signal wire of r15 on Metal1 to Metal5. While that item
 is open the chip is not signed off. Every own check passes on r15, and the
 three faults of the release 1.1 configuration are each caught (their own
-partial run, commit a40d209).
+partial run, and the release run r16). The release run r16 on r15's layout
+failed on the `top_layer` item alone, since its bars allow no open item.
 
 The requirements call the job done when the chip signs off and the shift
 simulation and the shift-mode IR check both pass. On release 1.1 the two
@@ -100,7 +101,7 @@ of its own (doc/design_review.rst, E1 to E7).
 |---|---|
 | r14, first ECO layout and sign-off | SIGNOFF FAIL: fanout of address bit 0 at 9 of 8, fixed by one more gate; the `top_layer` row was added for the new configuration |
 | r15, clean clone, `make eco1-signoff` with `--record` | SIGNOFF OPEN, 28 passed, open: `routing:top_layer` (tool row); every own check passes |
-| r16, release run on r15's layout | see runs/r14_r16_release_1_1.rst |
+| r16, release run `--release` on r15's layout | SIGNOFF FAIL, 30 passed, failed: `routing`, on `top_layer` alone; faults 3 of 3 caught, record 16 of 16 |
 | shift simulation, release 1.1 layout | SHIFT PASS in all three runs, 15,530 captured bits, none differing |
 | shift-mode IR check, release 1.1 layout | PASS, 4.17 mV of 24 mV at 1.25 x 56.4 mW |
 | hand-off views, `make eco1-views` in r15's clone | GDS, netlist, chain definition, LEF, Liberty and SPEF per corner, SDC per mode |
