@@ -208,10 +208,14 @@ of the four write and edge combinations (0 to 1 with a rising edge, 1 to 0
 with a falling edge). The falling and rising latencies were compared at one
 phase of ``sync_in`` against the core clock.
 
-In the ECO's sign-off runs the twelve runs pass, lines are covered 1,390
-of 1,390 and branches 658 of 661 (the three ``else`` arms given above), and
+In the ECO's sign-off runs r15 and r16 the twelve runs pass (25.7 s
+together in r15), lines are covered 1,390 of 1,390 and branches 658 of 661 (the three ``else`` arms given above), and
 the mutants check caught 29 of 30 overall and 18 of 20 in control logic,
 with the same three survivors as release 1.0. No mutant of the draw lies in
 the new logic of ``control``, so the mutants say nothing about it either
-way; the release run's checks are its test.
+way; the release run's checks are its test. Three faults of the release
+1.1 configuration spoil the patched ``control`` in the build's copy:
+``SYNC_CTRL`` decoded on five address bits, a sync edge that ignores
+``SYNC_CTRL``, and ``REVISION`` at 0x00010000. The release run failed on
+each in the faults check of run r16 (and of its own partial run before).
 
