@@ -157,6 +157,15 @@ clock gating               4,740 of 7,774 registers (61.0%), 122 gates
 ``make eco1-views`` wrote every hand-off view of release 1.1 in the clone,
 with chain 5 at 972 registers in its chain definition.
 
+Continuous integration
+----------------------
+
+``.ci/run`` in a clean clone of commit 7c2b5cc, with an empty ``HOME``, ran
+beside r16 and ended ``8 passed, 0 failed`` in 48 minutes. The new step,
+``ci-eco1-bench``, runs release 1.1's bench with coverage and mutants on the
+patched sources. CI does not build the ECO's layout, which starts from
+release 1.0's final database.
+
 Not run
 -------
 

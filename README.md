@@ -61,6 +61,9 @@ is open the chip is not signed off. Every own check passes on r15, and the
 three faults of the release 1.1 configuration are each caught (their own
 partial run, and the release run r16). The release run r16 on r15's layout
 failed on the `top_layer` item alone, since its bars allow no open item.
+CI (`.ci/run` in a clean clone of 7c2b5cc, with an empty `HOME`) ended
+8 passed, 0 failed in 48 minutes, the release 1.1 bench with its coverage
+and mutants among them.
 
 The requirements call the job done when the chip signs off and the shift
 simulation and the shift-mode IR check both pass. On release 1.1 the two
