@@ -9,22 +9,28 @@ ECO1_SYNTH = $(ECO1_SYNTH_DIR)/chip/usbl_chip.v
 ECO1_LAYOUT = $(ECO1_DIR)/layout
 ECO1_START = $(BUILD_DIR)/8_final.odb
 
-.PHONY: eco1-synth eco1-layout eco1-gds eco1-equivalence
+.PHONY: eco eco1-synth eco1-layout eco1-gds eco1-equivalence
+
+# Release 1.1: the ECO's layout and GDS on release 1.0's final database
+eco: eco1-gds
 
 eco1-synth: eco1-sources
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO1_SYNTH_DIR) SYNTH_FILES="$(ECO1_RTL)"
 
 # The ECO stage reads release 1.0's final database and the ECO netlist's
 # register names, and runs again only when one of them or the script changes.
-$(ECO1_LAYOUT)/eco.sha256: FORCE
+# Its repairs time the start on release 1.0's final extraction.
+ECO1_START_SPEF = $(BUILD_DIR)/8_final_slow.spef $(BUILD_DIR)/8_final_fast.spef
+$(ECO1_LAYOUT)/eco.sha256: FORCE $(ECO1_START_SPEF)
 	@mkdir -p $(@D)
-	@{ laypnr -version; sha256sum $(ECO1_START) $(BUILD_DIR)/scan_chains.txt eco/eco1_layout.tcl \
-	   $(FLOW_COMMON) flow/modes.tcl $(SDC) $(MODE_SDC); } > $@.new
+	@{ laypnr -version; sha256sum $(ECO1_START) $(ECO1_START_SPEF) $(BUILD_DIR)/scan_chains.txt eco/eco1_layout.tcl tools/eco_hold_repair.tcl \
+	   $(FLOW_COMMON) flow/modes.tcl flow/timing_report.tcl $(SDC) $(MODE_SDC); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(ECO1_LAYOUT)/8_final.odb: $(ECO1_LAYOUT)/eco.sha256
 	BUILD_DIR=$(abspath $(BUILD_DIR)) ECO_DIR=$(abspath $(ECO1_LAYOUT)) SDC=$(abspath $(SDC)) THREADS=$(THREADS) \
-	  $(PNR) -log $(ECO1_LAYOUT)/eco.log eco/eco1_layout.tcl > /dev/null \
+	  SPEF_SLOW=$(abspath $(BUILD_DIR))/8_final_slow.spef SPEF_FAST=$(abspath $(BUILD_DIR))/8_final_fast.spef \
+	  ECO_HOLD_REPAIR=$(abspath tools/eco_hold_repair.tcl) $(PNR) -log $(ECO1_LAYOUT)/eco.log eco/eco1_layout.tcl > /dev/null \
 	  || { tail -30 $(ECO1_LAYOUT)/eco.log; exit 1; }
 	@test -f $@
 
@@ -69,6 +75,20 @@ eco1-paths: $(ECO1_LAYOUT)/8_final.odb $(ECO1_SPEF)
 	  SPEF_FAST=$(abspath $(ECO1_LAYOUT))/8_final_fast.spef $(PNR) -log $(ECO1_LAYOUT)/paths.log eco/eco1_paths.tcl > /dev/null \
 	  || { tail -20 $(ECO1_LAYOUT)/paths.log; exit 1; }
 	sed -n '/^endpoint/,$$p' $(ECO1_LAYOUT)/paths.log | grep -v '^\['
+
+# CROSSTALK ESTIMATE
+# The driver and slew of the state store SRAM's A_DIN[42], and what a trial
+# of slew repair finds, on release 1.0's final layout and on the ECO's, each
+# with its own extraction.
+.PHONY: eco1-crosstalk
+eco1-crosstalk: $(BUILD_DIR)/8_final_slow.spef $(BUILD_DIR)/8_final_fast.spef $(ECO1_LAYOUT)/8_final.odb $(ECO1_SPEF)
+	for layout in $(BUILD_DIR) $(ECO1_LAYOUT); do \
+	  $(PNR_ENV) TIMING_DB=$(abspath .)/$$layout/8_final.odb SPEF_SLOW=$(abspath .)/$$layout/8_final_slow.spef \
+	    SPEF_FAST=$(abspath .)/$$layout/8_final_fast.spef $(PNR) -log $$layout/crosstalk.log tools/crosstalk_trial.tcl > /dev/null \
+	    || { tail -20 $$layout/crosstalk.log; exit 1; }; \
+	  echo "== $$layout"; \
+	  grep -E "^crosstalk|A_DIN\[42\] \(RM|^Corner|RSZ-99(70|72|73)|RSZ-00(34|38|39)" $$layout/crosstalk.log; \
+	done
 
 # OWN CHECKS
 # Release 1.0's own checks on the changed layout, each in the ECO's folders:

@@ -17,7 +17,7 @@ FLOW_COMMON := flow/libraries.tcl
 
 LAYOUT_STAGES := 1_floorplan 2_macros 3_scan 4_pdn 5_place 6_cts 7_route 7_eco 8_final
 
-.PHONY: floorplan macros scan pdn place cts route eco finish gds picture timing-report layout layout-clean FORCE
+.PHONY: floorplan macros scan pdn place cts route route-eco finish gds picture timing-report layout layout-clean FORCE
 FORCE:
 
 floorplan: $(BUILD_DIR)/1_floorplan.odb
@@ -27,7 +27,7 @@ pdn: $(BUILD_DIR)/4_pdn.odb
 place: $(BUILD_DIR)/5_place.odb
 cts: $(BUILD_DIR)/6_cts.odb
 route: $(BUILD_DIR)/7_route.odb
-eco: $(BUILD_DIR)/7_eco.odb
+route-eco: $(BUILD_DIR)/7_eco.odb
 finish: $(BUILD_DIR)/8_final.odb
 gds: $(BUILD_DIR)/usbl_chip.gds
 picture: $(BUILD_DIR)/usbl_chip.png
