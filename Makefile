@@ -131,8 +131,15 @@ power-sources: $(BUILD_DIR)/4_pdn.odb
 
 # HAND-OFF VIEWS
 # GDS, LEF, Liberty per corner, netlist, SPEF and SDC of the routed chip.
+# RELEASE=1.1 gives release 1.1's, from the ECO's layout (eco1-views).
+RELEASE ?= 1.0
 VIEWS_DIR ?= build/views
-views: gds $(foreach corner,slow typ fast,$(BUILD_DIR)/8_final_$(corner).spef)
+.PHONY: views-1.0 views-1.1
+views: views-$(RELEASE)
+
+views-1.1: eco1-views
+
+views-1.0: gds $(foreach corner,slow typ fast,$(BUILD_DIR)/8_final_$(corner).spef)
 	mkdir -p $(VIEWS_DIR)
 	cp $(BUILD_DIR)/usbl_chip.gds $(BUILD_DIR)/8_final.def $(BUILD_DIR)/scan_chains.txt $(VIEWS_DIR)/
 	cp $(BUILD_DIR)/8_final.v $(VIEWS_DIR)/usbl_chip.v
@@ -167,8 +174,9 @@ $(ECO1_SRC)/applied: $(ECO1_SRC)/inputs.sha256
 # The ECO's whole sign-off, on the changed layout of release 1.0's database,
 # then the own checks and the equivalence with the patched RTL.
 .PHONY: eco1-signoff-run eco1-signoff
+ECO1_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 eco1-signoff-run: eco1-gds
-	signoff run $(ECO1_CONFIG) $(SIGNOFF_FLAGS)
+	signoff run $(ECO1_CONFIG) $(ECO1_SIGNOFF_FLAGS)
 
 eco1-signoff: eco1-gds
 	$(MAKE) eco1-signoff-run eco1-own-checks eco1-timing-report eco1-paths eco1-equivalence eco1-shift-sim-bad-input -k
@@ -180,6 +188,17 @@ eco1-picture: $(ECO1_DIR)/layout/8_final.def scripts/placement_picture.py
 	python3 scripts/placement_picture.py $< $(ECO1_DIR)/eco1_area.png \
 	  --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef --area 1310 1220 1490 1470 \
 	  --highlight 'u_eco1_*' --highlight 'u_core.u_control.sync_falling*' --scale 3
+
+# ECO BOUNDS
+# Cells in the fan-in cones of the registers that release 1.1 changes, in
+# release 1.0's synthesis and in the patched RTL's. The configuration's
+# bounds on cells added and nets rerouted are derived from these in the
+# ECO's run record.
+ECO1_CHANGED := 'u_control\.spi_read_data\[(0|16)\]' 'u_control\.status\[3\]' 'u_control\.key_count'
+.PHONY: eco1-cones
+eco1-cones: eco1-synth synth
+	python3 scripts/register_cones.py $(SYNTH_NETLIST) $(ECO1_CHANGED)
+	python3 scripts/register_cones.py $(ECO1_SYNTH) 'u_control\.sync_falling' $(ECO1_CHANGED)
 
 ECO1_BENCH_OUT ?= build/signoff_eco1_bench
 eco1-bench: eco1-sources

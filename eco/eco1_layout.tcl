@@ -11,6 +11,13 @@ set_dont_use $dont_use_cells
 source $flow_dir/modes.tcl
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
+# TIMING AS AT SIGN-OFF
+# Release 1.0's final layout is timed on its extraction (flow/extract.tcl),
+# as the 7_eco stage times the routed layout, so that the repairs below
+# start from sign-off's slacks.
+read_corner_spefs $::env(SPEF_SLOW) $::env(SPEF_FAST)
+report_scene_slack before
+
 set db [ord::get_db]
 set block [ord::get_db_block]
 set microns [$block getDbUnitsPerMicron]
@@ -46,6 +53,10 @@ proc register_output {name} {
 }
 
 # CELLS AND CONNECTIONS BEFORE
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
 proc net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -63,6 +74,25 @@ foreach net [$block getNets] {
 
 # The incremental global router follows every change from here on.
 global_route -start_incremental
+
+# REPAIRS
+# The 7_eco stage's repairs, on release 1.0's extracted wires and before the
+# new logic goes in. Slew repair gives the state store SRAM's A_DIN[42] a
+# stronger driver, which release 1.0's 7_eco stage could not fit beside the
+# hold buffer, so that switching neighbours no longer put its slew over the
+# repairs' aim. Hold repair takes the ends under the 0.1 ns margin 20 ps
+# past it: release 1.0's repair met the margin on estimated wires and the
+# routed wires then took up to 4 ps back. Setup has over 0.4 ns above its
+# margin; a miss stops the script, since setup repair on this layout moved
+# released cells onto decap cells in a trial.
+set setup_margin 0.3
+set hold_margin 0.1
+repair_design
+source $::env(ECO_HOLD_REPAIR)
+lassign [report_scene_slack repaired] worst_setup worst_hold
+if {$worst_setup < $setup_margin || $worst_hold < $hold_margin} {
+  error "eco: setup $worst_setup or hold $worst_hold below its margin after repair"
+}
 
 # NEW CELLS
 # Each cell is created with its connections, as {pin net} pairs. A net given
@@ -290,9 +320,39 @@ if {[llength $placed_new] != [llength $new_cells]} {
   error "eco: [expr {[llength $new_cells] - [llength $placed_new]}] new cells have no released neighbour"
 }
 
+# CHANGED CELLS
+set changed_cells {}
+set resized_names {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters_before $name]} {
+    lappend changed_cells $inst
+  } elseif {[dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+    lappend changed_cells $inst
+    lappend resized_names $name
+    puts "eco: resized $name from [dict get $masters_before $name] to [[$inst getMaster] getName]"
+  }
+}
+foreach inst $changed_cells {
+  if {$inst ni $new_cells && [$inst getName] ni $resized_names} {
+    puts "eco: repair added [$inst getName] [[$inst getMaster] getName]"
+    set start_place([$inst getName]) [$inst getLocation]
+  } elseif {[$inst getName] in $resized_names} {
+    set start_place([$inst getName]) [$inst getLocation]
+  }
+}
+set removed_cells 0
+dict for {name master} $masters_before {
+  if {[$block findInst $name] eq "NULL"} {
+    puts "eco: removed $name $master"
+    incr removed_cells
+  }
+}
+
 # ROOM FOR THE NEW CELLS
-# Decap and fill cells within 15 um of a new cell's starting place are taken
-# out. Every other cell is locked, so that only the new cells move.
+# Decap and fill cells within 15 um of a new or resized cell's starting
+# place are taken out. Every other cell is locked, so that only the new and
+# resized cells move.
 set reach [expr {15 * $microns}]
 set removed_places {}
 foreach inst [$block getInsts] {
@@ -301,7 +361,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set box [$inst getBBox]
-  foreach new $new_cells {
+  foreach new $changed_cells {
     set new_box [$new getBBox]
     if {[$box xMin] < [$new_box xMax] + $reach && [$box xMax] > [$new_box xMin] - $reach
         && [$box yMin] < [$new_box yMax] + $reach && [$box yMax] > [$new_box yMin] - $reach} {
@@ -316,7 +376,7 @@ foreach place $removed_places {
 
 set locked {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $new_cells} {
+  if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $changed_cells} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -336,7 +396,7 @@ foreach place $removed_places {
   set x_end [expr {$x + [$master_cell getWidth]}]
   set y_end [expr {$y + [$master_cell getHeight]}]
   set free 1
-  foreach inst $new_cells {
+  foreach inst $changed_cells {
     set box [$inst getBBox]
     if {[$box xMin] < $x_end && [$box xMax] > $x && [$box yMin] < $y_end && [$box yMax] > $y} {
       set free 0
@@ -356,7 +416,7 @@ global_connect
 check_placement -verbose
 puts "eco: [llength $removed_places] decap and fill cells taken out, $restored put back"
 
-foreach inst $new_cells {
+foreach inst $changed_cells {
   lassign [$inst getLocation] x y
   lassign $start_place([$inst getName]) start_x start_y
   set moved [expr {(abs($x - $start_x) + abs($y - $start_y)) / double($microns)}]
@@ -398,11 +458,6 @@ if {[check_antennas -report_file $eco_dir/eco_antenna.rpt] > 0} {
     -verbose 1
   check_antennas -report_file $eco_dir/eco_antenna.rpt
 }
-
-# TIMING ESTIMATE
-# The final figures come from the sign-off extraction of the written DEF.
-estimate_parasitics -global_routing
-report_scene_slack eco_estimate
 
 # SCAN CHAIN DEFINITION
 # Chain 5 gains the new register after sync_previous, and its element numbers

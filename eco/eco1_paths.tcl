@@ -8,14 +8,17 @@ source $flow_dir/modes.tcl
 read_corner_spefs $::env(SPEF_SLOW) $::env(SPEF_FAST)
 
 # CHANGED ENDPOINTS
-# The registers whose data or scan input the ECO changed, and the loads of
-# the new sync edge.
+# The registers whose data or scan input the ECO changed, and the ends that
+# release 1.0 left under the 0.1 ns hold margin.
 set endpoints {
   {u_core.u_control.sync_falling$_DFFE_PN0P_/D}
   {u_core.u_control.sync_falling$_DFFE_PN0P_/SCD}
   {u_core.u_control.request_data\[15\]$_DFF_PN0_/SCD}
   {u_core.u_control.spi_read_data\[0\]$_DFF_PN0_/D}
   {u_core.u_control.spi_read_data\[16\]$_DFF_PN0_/D}
+  {u_core.u_state_store.u_ram.u_macro/A_DIN[5]}
+  {u_core.u_correlator.table_row\[43\].row_value\[7\]$_DFF_PN0_/SCD}
+  {u_core.u_correlator.table_row\[23\].row_value\[15\]$_DFF_PN0_/SCD}
 }
 puts [format "%-52s %-13s %8s %8s" endpoint scene setup hold]
 foreach endpoint $endpoints {

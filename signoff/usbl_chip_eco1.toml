@@ -19,15 +19,17 @@ gds = "$flow_dir/usbl_chip.gds"
 start = "build/layout/8_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["u_core.u_control.sync_falling$_DFFE_PN0P_"]
-reason = "Release 1.1 adds two registers to release 1.0's routed layout. Only new cells are placed, among the decap and fill cells that give way to them, and only nets with new or changed pins are routed again. The one new register, sync_falling (SYNC_CTRL), is a new sink of group B's core clock tree."
+reason = "The one new register, sync_falling (SYNC_CTRL), is a new sink of group B's core clock tree, next to sync_previous in chain 5. No released cell is removed or moved: new cells take the places of decap and fill cells, which are not compared, and the two resized buffers keep their places."
 
 # ECO BOUNDS
-# The 16 cells of the change and up to four delay or antenna cells; no
-# released cell removed, resized or moved; the nets with new or changed pins
-# (about 45) and some of their neighbours
+# The patched synthesis grows the fan-in cones of the changed registers by 24
+# cells (345 against 321, make eco1-cones), which bounds the logic of the
+# change. Up to six more cells and two resized ones come from the slew and
+# hold repairs of release 1.0's A_DIN[42] driver and 0.1 ns hold margin. A
+# new or resized cell changes at most two nets on average.
 [[goal]]
 figure = "cells_added"
-max = 20
+max = 30
 
 [[goal]]
 figure = "cells_removed"
@@ -35,7 +37,7 @@ max = 0
 
 [[goal]]
 figure = "cells_resized"
-max = 0
+max = 2
 
 [[goal]]
 figure = "cells_moved"
@@ -43,7 +45,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 60
+max = 64
 
 # DECKS
 # The kit's extra rules run on one core for over an hour at this size, and a
