@@ -205,39 +205,64 @@ eco1-bench: eco1-sources
 	signoff run $(ECO1_CONFIG) --only design,bench --out $(ECO1_BENCH_OUT)
 
 # CONTINUOUS INTEGRATION
-# The bench with its coverage and mutants, the same for release 1.1, the
-# flow through global placement with the early sign-off and the floorplan
-# check, the equivalence of that placed netlist with the RTL, and the
-# model's self-checks. The last line counts the steps that passed and failed.
+# The model's self-checks, the bench with its coverage and mutants for
+# release 1.0 and for release 1.1 on its patched RTL, the bench bad inputs,
+# the flow through global placement with the early sign-off and the
+# floorplan check, and the equivalence of that placed netlist with the RTL.
+# CI does not build release 1.1's layout, which starts from release 1.0's
+# final database.
+CI_DIR := build/ci
 CI_STEPS := ci-model ci-bench ci-eco1-bench ci-bench-bad-input ci-place ci-early ci-floorplan ci-equivalence
-.PHONY: $(CI_STEPS)
+CI_RUNS := $(addprefix run-,$(CI_STEPS))
+.PHONY: $(CI_STEPS) $(CI_RUNS)
+
+# LANES
+# Two lanes share the 15 cores: the release 1.0 bench on 7, and every other
+# step in turn on THREADS (8), the bad inputs as four builds of two threads.
+# Each step prints its log when it ends, then its result and times. A step
+# that did not pass counts as failed.
+CI_BENCH_CORES := 7
 
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "ci: $$step passed"; \
-	  else failed=$$((failed + 1)); echo "ci: $$step FAILED"; fi; \
-	done; \
+	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j2 --output-sync=recurse $(CI_RUNS); \
+	passed=$$(ls $(CI_DIR)/*.passed 2>/dev/null | wc -l); failed=$$(( $(words $(CI_STEPS)) - passed )); \
+	echo "ci: done at $$(date +%T) after $$(( $$(date +%s) - start )) s"; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-ci-model: model-test cases-check
+$(CI_RUNS): run-%:
+	@start=$$(date +%s); \
+	if $(MAKE) --no-print-directory $*; then result=passed; touch $(CI_DIR)/$*.passed; else result=FAILED; fi; \
+	echo "ci: $* $$result, $$(date -d @$$start +%T) to $$(date +%T), $$(( $$(date +%s) - start )) s"
 
-ci-bench-bad-input:
-	$(MAKE) --no-print-directory -j3 bench-bad-input THREADS=3
+run-ci-eco1-bench: run-ci-model
+run-ci-bench-bad-input: run-ci-eco1-bench
+run-ci-place: run-ci-bench-bad-input
+run-ci-early: run-ci-place
+run-ci-floorplan: run-ci-early
+run-ci-equivalence: run-ci-floorplan
+
+# STEPS
+ci-model: model-test cases-check
 
 # Coverage joined the bench step at RTL freeze.
 ci-bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BENCH_OUT)
+	signoff run $(SIGNOFF_CONFIG) -j $(CI_BENCH_CORES) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff_bench
 
-# Release 1.1's patched RTL and bench, with coverage and mutants. Its layout
-# starts from release 1.0's final database, which CI does not build.
 ci-eco1-bench: eco1-sources
-	signoff run $(ECO1_CONFIG) --only design,bench,coverage,mutants --out $(ECO1_BENCH_OUT)
+	signoff run $(ECO1_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff_eco1_bench
+
+# The faulty copies are compiled without optimization: at -Os the largest
+# file of each bench model took 18 minutes, at -O0 about a minute.
+ci-bench-bad-input:
+	$(MAKE) --no-print-directory -j4 bench-bad-input THREADS=2 OPT_FAST=-O0
 
 ci-place: place
 
-ci-early: early
+ci-early: $(BUILD_DIR)/5_place.def
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $< --out $(CI_DIR)/signoff_early
 
 ci-floorplan: check-floorplan
 
