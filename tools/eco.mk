@@ -17,26 +17,44 @@ eco: eco1-gds
 eco1-synth: eco1-sources
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO1_SYNTH_DIR) SYNTH_FILES="$(ECO1_RTL)"
 
-# The ECO stage reads release 1.0's final database and the ECO netlist's
-# register names, and runs again only when one of them or the script changes.
+# SPLICED NETLIST
+# Release 1.0's final netlist, bond pads included, with the changed
+# registers' fan-in cones from the patched synthesis in place of its own.
+ECO1_CHANGED_REGISTERS = --register 'u_control\.sync_falling' --register 'u_control\.spi_read_data\[(0|16)\]' \
+  --register 'u_control\.status\[3\]' --register 'u_control\.key_count'
+ECO1_NETLIST = $(ECO1_LAYOUT)/spliced.v
+$(ECO1_LAYOUT)/release.v: $(ECO1_START)
+	@mkdir -p $(@D)
+	echo 'read_db $(abspath $<); write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8 sg13g2_Filler200 sg13g2_Filler400 sg13g2_Filler1000 sg13g2_Filler2000 sg13g2_Filler4000 sg13g2_Filler10000 sg13g2_Corner} $(abspath $@)' \
+	  > $(ECO1_LAYOUT)/release_v.tcl
+	$(PNR) $(ECO1_LAYOUT)/release_v.tcl > $(ECO1_LAYOUT)/release_v.log 2>&1 || { tail -20 $(ECO1_LAYOUT)/release_v.log; exit 1; }
+
+$(ECO1_NETLIST): $(ECO1_LAYOUT)/release.v $(ECO1_SYNTH) scripts/splice_cones.py
+	python3 scripts/splice_cones.py $(ECO1_LAYOUT)/release.v $(ECO1_SYNTH) $@ $(ECO1_CHANGED_REGISTERS) \
+	  --new-register 'u_core.u_control.sync_falling$$_DFFE_PN0P_' \
+	  --clock-like 'u_core.u_control.sync_previous$$_DFF_PN0_' --reset-like 'u_core.u_control.irq$$_DFF_PN0_'
+
+# The ECO stage reads release 1.0's final database and the spliced netlist,
+# and runs again only when one of them or the script changes.
 # Its repairs time the start on release 1.0's final extraction.
 ECO1_START_SPEF = $(BUILD_DIR)/8_final_slow.spef $(BUILD_DIR)/8_final_fast.spef
-$(ECO1_LAYOUT)/eco.sha256: FORCE $(ECO1_START_SPEF)
+$(ECO1_LAYOUT)/eco.sha256: FORCE $(ECO1_START_SPEF) $(ECO1_NETLIST)
 	@mkdir -p $(@D)
-	@{ laypnr -version; sha256sum $(ECO1_START) $(ECO1_START_SPEF) $(BUILD_DIR)/scan_chains.txt eco/eco1_layout.tcl tools/eco_hold_repair.tcl \
+	@{ laypnr -version; sha256sum $(ECO1_START) $(ECO1_START_SPEF) $(ECO1_NETLIST) $(BUILD_DIR)/scan_chains.txt \
+	   eco/eco1_layout.tcl tools/eco_hold_repair.tcl \
 	   $(FLOW_COMMON) flow/modes.tcl flow/timing_report.tcl $(SDC) $(MODE_SDC); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(ECO1_LAYOUT)/8_final.odb: $(ECO1_LAYOUT)/eco.sha256
 	BUILD_DIR=$(abspath $(BUILD_DIR)) ECO_DIR=$(abspath $(ECO1_LAYOUT)) SDC=$(abspath $(SDC)) THREADS=$(THREADS) \
 	  SPEF_SLOW=$(abspath $(BUILD_DIR))/8_final_slow.spef SPEF_FAST=$(abspath $(BUILD_DIR))/8_final_fast.spef \
-	  ECO_HOLD_REPAIR=$(abspath tools/eco_hold_repair.tcl) $(PNR) -log $(ECO1_LAYOUT)/eco.log eco/eco1_layout.tcl > /dev/null \
+	  ECO_HOLD_REPAIR=$(abspath tools/eco_hold_repair.tcl) ECO_NETLIST=$(abspath $(ECO1_NETLIST)) $(PNR) -log $(ECO1_LAYOUT)/eco.log eco/eco1_layout.tcl > /dev/null \
 	  || { tail -30 $(ECO1_LAYOUT)/eco.log; exit 1; }
 	@test -f $@
 
 $(ECO1_LAYOUT)/8_final.def $(ECO1_LAYOUT)/8_final.v $(ECO1_LAYOUT)/scan_chains.txt: $(ECO1_LAYOUT)/8_final.odb ;
 
-eco1-layout: $(ECO1_LAYOUT)/8_final.odb
+eco1-layout: eco1-synth $(ECO1_LAYOUT)/8_final.odb
 
 $(ECO1_LAYOUT)/usbl_chip.gds: $(ECO1_LAYOUT)/8_final.def flow/gds.py flow/fill.py
 	$(KLAYOUT_ENV) $(PYTHON_EXE) flow/gds.py $(abspath $(ECO1_LAYOUT))/8_final.def $(abspath $@) \
