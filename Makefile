@@ -186,8 +186,8 @@ eco1-signoff: eco1-gds
 .PHONY: eco1-picture
 eco1-picture: $(ECO1_DIR)/layout/8_final.def scripts/placement_picture.py
 	python3 scripts/placement_picture.py $< $(ECO1_DIR)/eco1_area.png \
-	  --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef --area 1310 1220 1490 1470 \
-	  --highlight 'u_eco1_*' --highlight 'u_core.u_control.sync_falling*' --scale 3
+	  --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef --area 1180 1140 1640 1660 \
+	  --highlight 'eco1_c*' --highlight 'eco168*' --highlight 'load_slew168*' --highlight 'u_core.u_control.sync_falling*' --scale 3
 
 # ECO BOUNDS
 # Cells in the fan-in cones of the registers that release 1.1 changes, in

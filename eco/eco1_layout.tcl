@@ -94,172 +94,93 @@ if {$worst_setup < $setup_margin || $worst_hold < $hold_margin} {
   error "eco: setup $worst_setup or hold $worst_hold below its margin after repair"
 }
 
-# NEW CELLS
-# Each cell is created with its connections, as {pin net} pairs. A net given
-# by name is created when it does not exist yet.
-set new_cells {}
-proc add_cell {name master connections} {
-  set master_cell [$::db findMaster $master]
-  if {$master_cell eq "NULL"} {
-    error "eco: no cell $master"
-  }
-  set inst [odb::dbInst_create $::block $master_cell $name]
-  foreach {pin net} $connections {
-    if {[string match {*_p_odb__dbNet} $net]} {
-      set target $net
-    } else {
-      set target [$::block findNet $net]
-      if {$target eq "NULL"} {
-        set target [odb::dbNet_create $::block $net]
-      }
-    }
-    set iterm [$inst findITerm $pin]
-    if {$iterm eq "NULL"} {
-      error "eco: $master has no pin $pin"
-    }
-    $iterm connect $target
-  }
-  lappend ::new_cells $inst
-  return $inst
+# NEW LOGIC
+# The fan-in cones of the changed registers come from the patched RTL's
+# synthesis, spliced into release 1.0's netlist with the new register after
+# sync_previous in its chain (scripts/splice_cones.py). update_netlist keeps
+# every released cell that still serves, adds what the cones need beyond
+# them, and removes the gates that no longer drive anything.
+set masters_repaired [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_repaired [$inst getName] [[$inst getMaster] getName]
 }
-
-proc reconnect {inst_name pin net_name} {
-  set iterm [[find_inst $inst_name] findITerm $pin]
-  $iterm disconnect
-  set net [$::block findNet $net_name]
-  if {$net eq "NULL"} {
-    error "eco: no net $net_name"
-  }
-  $iterm connect $net
-}
-
-# RELEASED SIGNALS
 set sync_previous [control_register {sync_previous$_DFF_PN0_}]
-set sync_level_net [register_output {u_sync_in.q$_DFF_PN0_}]
+set sync_falling_name [control_register {sync_falling$_DFFE_PN0P_}]
 set sync_previous_net [register_output {sync_previous$_DFF_PN0_}]
-foreach bit {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14} {
-  set address($bit) [register_output "request_address\\\[$bit\\\]\$_DFF_PN0_"]
+update_netlist $::env(ECO_NETLIST)
+
+# NEW REGISTER
+# update_netlist hangs sync_falling on any buffered copy of its clock, scan
+# enable and reset. It goes onto sync_previous's clock leaf and scan enable
+# instead, since it stands beside that register in group B's chain 5, and
+# onto the core reset net of irq, whose buffer has room for a load.
+set sync_falling [find_inst $sync_falling_name]
+if {[[$sync_falling getMaster] getName] ne "sg13g2_sdfrbpq_1"} {
+  error "eco: $sync_falling_name is a [[$sync_falling getMaster] getName]"
 }
-set execute [register_output {execute$_DFF_PN0_}]
-set request_write [register_output {request_write$_DFF_PN0_}]
-set request_data_0 [register_output {request_data\[0\]$_DFF_PN0_}]
-set read_data_0 [control_register {spi_read_data\[0\]$_DFF_PN0_}]
-set read_data_16 [control_register {spi_read_data\[16\]$_DFF_PN0_}]
-set read_data_0_next [pin_net $read_data_0 D]
-set read_data_16_next [pin_net $read_data_16 D]
-
-# The new register is clocked and scan-enabled like sync_previous, on group
-# B's free-running core clock, and reset with irq by the core reset.
-set clock_net [pin_net $sync_previous CLK]
-set scan_enable_net [pin_net $sync_previous SCE]
-set core_reset_net [pin_net [control_register {irq$_DFF_PN0_}] RESET_B]
-
-# SYNC EDGE GATE
-# The one logic cell that reads both the synchronized level and
-# sync_previous computes the inverted rising edge, with the level on B and
-# sync_previous on A_N.
-set edge_gates {}
-foreach iterm [$sync_level_net getITerms] {
-  set inst [$iterm getInst]
-  foreach other [$sync_previous_net getITerms] {
-    if {[$other getInst] eq $inst && [$iterm isInputSignal] && [$other isInputSignal]} {
-      lappend edge_gates $inst
-    }
+foreach {pin net} [list CLK [pin_net $sync_previous CLK] SCE [pin_net $sync_previous SCE] \
+                     RESET_B [pin_net [control_register {irq$_DFF_PN0_}] RESET_B]] {
+  set iterm [$sync_falling findITerm $pin]
+  if {[$iterm getNet] ne $net} {
+    puts "eco: $sync_falling_name/$pin moved from [[$iterm getNet] getName] to [$net getName]"
+    $iterm disconnect
+    $iterm connect $net
   }
 }
-set edge_gates [lsort -unique $edge_gates]
-if {[llength $edge_gates] != 1} {
-  error "eco: [llength $edge_gates] cells read both sync_level and sync_previous, expected 1"
+if {[[$sync_falling findITerm SCD] getNet] ne $sync_previous_net} {
+  error "eco: $sync_falling_name does not follow sync_previous in its chain"
 }
-set edge_gate [lindex $edge_gates 0]
-set edge_gate_name [$edge_gate getName]
-if {[[$edge_gate getMaster] getName] ne "sg13g2_nand2b_1"
-    || [[$edge_gate findITerm B] getNet] ne $sync_level_net
-    || [[$edge_gate findITerm A_N] getNet] ne $sync_previous_net} {
-  error "eco: edge gate $edge_gate_name is not nand2b with the level on B and sync_previous on A_N"
-}
-
-# SCAN CHAIN LINK
-# The new register follows sync_previous in its chain.
+set sync_falling_net [[$sync_falling findITerm Q] getNet]
 set scan_next {}
-foreach iterm [$sync_previous_net getITerms] {
+foreach iterm [$sync_falling_net getITerms] {
   if {[[$iterm getMTerm] getName] eq "SCD"} {
     lappend scan_next [[$iterm getInst] getName]
   }
 }
 if {[llength $scan_next] != 1} {
-  error "eco: sync_previous feeds [llength $scan_next] scan inputs, expected 1"
+  error "eco: sync_falling feeds [llength $scan_next] scan inputs, expected 1"
 }
 set scan_next [lindex $scan_next 0]
 
-# SYNC_FALLING
-set sync_falling_name [control_register {sync_falling$_DFFE_PN0P_}]
-set sync_falling_net [control_register sync_falling]
-set sync_falling [add_cell $sync_falling_name sg13g2_sdfrbpq_1 [list \
-  CLK $clock_net RESET_B $core_reset_net SCE $scan_enable_net \
-  SCD $sync_previous_net D eco1_sync_falling_next Q $sync_falling_net]]
-reconnect $scan_next SCD $sync_falling_net
-
-# ADDRESS 0x0018 OR 0x0019
-# Bits 14 to 5, 2 and 1 low, bits 4 and 3 high.
-add_cell u_eco1_address_zero_high sg13g2_nor4_1 [list \
-  A $address(14) B $address(13) C $address(12) D $address(11) Y eco1_address_zero_high]
-add_cell u_eco1_address_zero_middle sg13g2_nor4_1 [list \
-  A $address(10) B $address(9) C $address(8) D $address(7) Y eco1_address_zero_middle]
-add_cell u_eco1_address_zero_low sg13g2_nor4_1 [list \
-  A $address(6) B $address(5) C $address(2) D $address(1) Y eco1_address_zero_low]
-add_cell u_eco1_address_miss sg13g2_nand4_1 [list \
-  A eco1_address_zero_high B eco1_address_zero_middle C eco1_address_zero_low D $address(4) \
-  Y eco1_address_miss]
-add_cell u_eco1_address_hit sg13g2_nor2b_1 [list \
-  A eco1_address_miss B_N $address(3) Y eco1_address_hit]
-
-# ADDRESS 0x0019
-# Bit 0 of the address feeds this one gate, since its register already
-# drives six loads and the kit allows eight.
-add_cell u_eco1_sync_ctrl_hit sg13g2_and2_1 [list \
-  A eco1_address_hit B $address(0) X eco1_sync_ctrl_hit]
-
-# READ DATA BIT 16
-# REVISION's bit 16 at 0x0018
-add_cell u_eco1_revision_miss sg13g2_nand2b_1 [list \
-  A_N eco1_sync_ctrl_hit B eco1_address_hit Y eco1_revision_miss]
-add_cell u_eco1_read_data_16 sg13g2_nand2b_1 [list \
-  A_N $read_data_16_next B eco1_revision_miss Y eco1_read_data_16_next]
-reconnect $read_data_16 D eco1_read_data_16_next
-
-# READ DATA BIT 0
-# REVISION's bit 0 at 0x0018, sync_falling at 0x0019
-add_cell u_eco1_bit_0_value sg13g2_nand2b_1 [list \
-  A_N $sync_falling_net B eco1_sync_ctrl_hit Y eco1_bit_0_value]
-add_cell u_eco1_bit_0_miss sg13g2_nand2_1 [list \
-  A eco1_address_hit B eco1_bit_0_value Y eco1_bit_0_miss]
-add_cell u_eco1_read_data_0 sg13g2_nand2b_1 [list \
-  A_N $read_data_0_next B eco1_bit_0_miss Y eco1_read_data_0_next]
-reconnect $read_data_0 D eco1_read_data_0_next
-
-# SYNC_CTRL WRITE
-add_cell u_eco1_sync_ctrl_write sg13g2_and3_1 [list \
-  A eco1_sync_ctrl_hit B $execute C $request_write X eco1_sync_ctrl_write]
-add_cell u_eco1_sync_falling_mux sg13g2_mux2_1 [list \
-  A0 $sync_falling_net A1 $request_data_0 S eco1_sync_ctrl_write X eco1_sync_falling_next]
-
-# EDGE POLARITY
-# Both inputs of the edge gate are inverted while sync_falling is set, which
-# turns the rising edge into the falling one.
-add_cell u_eco1_sync_level_polarity sg13g2_xor2_1 [list \
-  A [$sync_level_net getName] B $sync_falling_net X eco1_sync_level_polarity]
-add_cell u_eco1_sync_previous_polarity sg13g2_xor2_1 [list \
-  A [$sync_previous_net getName] B $sync_falling_net X eco1_sync_previous_polarity]
-reconnect $edge_gate_name B eco1_sync_level_polarity
-reconnect $edge_gate_name A_N eco1_sync_previous_polarity
+# CHANGED CELLS
+set new_cells {}
+set changed_cells {}
+set resized_names {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters_before $name]} {
+    lappend changed_cells $inst
+    if {![dict exists $masters_repaired $name]} {
+      lappend new_cells $inst
+      puts "eco: netlist added $name [[$inst getMaster] getName]"
+    } else {
+      puts "eco: repair added $name [[$inst getMaster] getName]"
+    }
+  } elseif {[dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+    lappend changed_cells $inst
+    lappend resized_names $name
+    puts "eco: resized $name from [dict get $masters_before $name] to [[$inst getMaster] getName]"
+  }
+  if {$inst in $changed_cells} {
+    set start_place($name) [$inst getLocation]
+  }
+}
+set removed_cells 0
+dict for {name master} $masters_before {
+  if {[$block findInst $name] eq "NULL"} {
+    puts "eco: removed $name $master"
+    incr removed_cells
+  }
+}
+puts "eco: [llength $new_cells] cells from the netlist, [expr {[llength $changed_cells] - [llength $new_cells] - [llength $resized_names]}] from repair, [llength $resized_names] resized, $removed_cells removed; scan link $sync_previous -> $sync_falling_name -> $scan_next"
 
 # FANOUT
-# Every net that a new cell reads stays within the kit's fanout of eight.
+# Every net that a new cell reads, clock, scan enable and reset too, stays
+# within the kit's fanout of eight.
 foreach inst $new_cells {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || ![$iterm isInputSignal] || $net eq $clock_net || $net eq $scan_enable_net || $net eq $core_reset_net} {
+    if {$net eq "NULL" || [$iterm isOutputSignal]} {
       continue
     }
     set loads 0
@@ -274,147 +195,102 @@ foreach inst $new_cells {
   }
 }
 
-puts "eco: [llength $new_cells] cells added, edge gate $edge_gate_name, scan link $sync_previous -> $sync_falling_name -> $scan_next"
-
-# STARTING PLACES
-# Each new cell starts at the mean place of the released cells on its signal
-# nets. The cells that only meet other new cells are placed in a second pass.
-proc signal_net {net} {
-  return [expr {[$net getSigType] eq "SIGNAL" && ![$net isSpecial]}]
-}
-set placed_new {}
-foreach pass {1 2} {
-  foreach inst $new_cells {
-    if {$inst in $placed_new} {
+# ROOM FOR THE NEW CELLS
+# Decap and fill cells within 15 um of a new or resized cell are taken out,
+# every other cell is locked so that only those cells move, and the decap
+# and fill cells then return where no new cell now stands.
+proc legalize_cells {cells} {
+  set reach [expr {15 * $::microns}]
+  set removed_places {}
+  foreach inst [$::block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match sg13g2_decap_* $master] && ![string match sg13g2_fill_* $master]} {
       continue
     }
-    set xs {}
-    set ys {}
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || ![signal_net $net] || $net eq $clock_net || $net eq $scan_enable_net || $net eq $core_reset_net} {
-        continue
-      }
-      foreach other [$net getITerms] {
-        set other_inst [$other getInst]
-        if {$other_inst eq $inst || ($other_inst in $new_cells && $other_inst ni $placed_new)} {
-          continue
-        }
-        lassign [$other_inst getLocation] x y
-        lappend xs $x
-        lappend ys $y
+    set box [$inst getBBox]
+    foreach new $cells {
+      set new_box [$new getBBox]
+      if {[$box xMin] < [$new_box xMax] + $reach && [$box xMax] > [$new_box xMin] - $reach
+          && [$box yMin] < [$new_box yMax] + $reach && [$box yMax] > [$new_box yMin] - $reach} {
+        lappend removed_places [list [$inst getName] $master {*}[$inst getLocation] [$inst getOrient]]
+        break
       }
     }
-    if {[llength $xs] == 0} {
-      continue
-    }
-    set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
-    set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    lappend placed_new $inst
-    set start_place([$inst getName]) [list $x $y]
   }
-}
-if {[llength $placed_new] != [llength $new_cells]} {
-  error "eco: [expr {[llength $new_cells] - [llength $placed_new]}] new cells have no released neighbour"
-}
+  foreach place $removed_places {
+    odb::dbInst_destroy [$::block findInst [lindex $place 0]]
+  }
 
-# CHANGED CELLS
-set changed_cells {}
-set resized_names {}
+  set locked {}
+  foreach inst [$::block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $cells} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  set restored 0
+  foreach place $removed_places {
+    lassign $place name master x y orient
+    set master_cell [$::db findMaster $master]
+    set x_end [expr {$x + [$master_cell getWidth]}]
+    set y_end [expr {$y + [$master_cell getHeight]}]
+    set free 1
+    foreach inst $cells {
+      set box [$inst getBBox]
+      if {[$box xMin] < $x_end && [$box xMax] > $x && [$box yMin] < $y_end && [$box yMax] > $y} {
+        set free 0
+        break
+      }
+    }
+    if {$free} {
+      set inst [odb::dbInst_create $::block $master_cell $name]
+      $inst setOrient $orient
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      incr restored
+    }
+  }
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  check_placement -verbose
+  puts "eco: [llength $removed_places] decap and fill cells taken out, $restored put back"
+}
+legalize_cells $changed_cells
+
+# SLEW OF THE NEW NETS
+# The new logic's nets are repaired once its cells stand legally, and any
+# cell that this adds or resizes is placed the same way.
+set masters_placed [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_placed [$inst getName] [[$inst getMaster] getName]
+}
+repair_design
+set repaired_cells {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $masters_before $name]} {
-    lappend changed_cells $inst
-  } elseif {[dict get $masters_before $name] ne [[$inst getMaster] getName]} {
-    lappend changed_cells $inst
-    lappend resized_names $name
-    puts "eco: resized $name from [dict get $masters_before $name] to [[$inst getMaster] getName]"
-  }
-}
-foreach inst $changed_cells {
-  if {$inst ni $new_cells && [$inst getName] ni $resized_names} {
-    puts "eco: repair added [$inst getName] [[$inst getMaster] getName]"
-    set start_place([$inst getName]) [$inst getLocation]
-  } elseif {[$inst getName] in $resized_names} {
-    set start_place([$inst getName]) [$inst getLocation]
-  }
-}
-set removed_cells 0
-dict for {name master} $masters_before {
-  if {[$block findInst $name] eq "NULL"} {
-    puts "eco: removed $name $master"
-    incr removed_cells
-  }
-}
-
-# ROOM FOR THE NEW CELLS
-# Decap and fill cells within 15 um of a new or resized cell's starting
-# place are taken out. Every other cell is locked, so that only the new and
-# resized cells move.
-set reach [expr {15 * $microns}]
-set removed_places {}
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {![string match sg13g2_decap_* $master] && ![string match sg13g2_fill_* $master]} {
-    continue
-  }
-  set box [$inst getBBox]
-  foreach new $changed_cells {
-    set new_box [$new getBBox]
-    if {[$box xMin] < [$new_box xMax] + $reach && [$box xMax] > [$new_box xMin] - $reach
-        && [$box yMin] < [$new_box yMax] + $reach && [$box yMax] > [$new_box yMin] - $reach} {
-      lappend removed_places [list [$inst getName] $master {*}[$inst getLocation] [$inst getOrient]]
-      break
+  if {![dict exists $masters_placed $name] || [dict get $masters_placed $name] ne [[$inst getMaster] getName]} {
+    lappend repaired_cells $inst
+    if {![dict exists $masters_placed $name]} {
+      puts "eco: slew repair added $name [[$inst getMaster] getName]"
+      set start_place($name) [$inst getLocation]
+      lappend changed_cells $inst
+    } else {
+      puts "eco: slew repair resized $name from [dict get $masters_placed $name] to [[$inst getMaster] getName]"
+      if {$inst ni $changed_cells} {
+        set start_place($name) [$inst getLocation]
+        lappend changed_cells $inst
+      }
     }
   }
 }
-foreach place $removed_places {
-  odb::dbInst_destroy [$block findInst [lindex $place 0]]
+if {[llength $repaired_cells] > 0} {
+  legalize_cells $repaired_cells
 }
-
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $changed_cells} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-
-# DECAPS AND FILL BACK
-# A removed decap or fill cell returns where no new cell now stands. Fill
-# cells close the gaps that are left.
-set restored 0
-foreach place $removed_places {
-  lassign $place name master x y orient
-  set master_cell [$db findMaster $master]
-  set x_end [expr {$x + [$master_cell getWidth]}]
-  set y_end [expr {$y + [$master_cell getHeight]}]
-  set free 1
-  foreach inst $changed_cells {
-    set box [$inst getBBox]
-    if {[$box xMin] < $x_end && [$box xMax] > $x && [$box yMin] < $y_end && [$box yMax] > $y} {
-      set free 0
-      break
-    }
-  }
-  if {$free} {
-    set inst [odb::dbInst_create $block $master_cell $name]
-    $inst setOrient $orient
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    incr restored
-  }
-}
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-check_placement -verbose
-puts "eco: [llength $removed_places] decap and fill cells taken out, $restored put back"
 
 foreach inst $changed_cells {
   lassign [$inst getLocation] x y

@@ -16,6 +16,9 @@ set endpoints {
   {u_core.u_control.request_data\[15\]$_DFF_PN0_/SCD}
   {u_core.u_control.spi_read_data\[0\]$_DFF_PN0_/D}
   {u_core.u_control.spi_read_data\[16\]$_DFF_PN0_/D}
+  {u_core.u_control.status\[3\]$_DFF_PN0_/D}
+  {u_core.u_control.key_count\[0\]$_DFFE_PN1P_/D}
+  {u_core.u_control.key_count\[23\]$_DFFE_PN1P_/D}
   {u_core.u_state_store.u_ram.u_macro/A_DIN[5]}
   {u_core.u_correlator.table_row\[43\].row_value\[7\]$_DFF_PN0_/SCD}
   {u_core.u_correlator.table_row\[23\].row_value\[15\]$_DFF_PN0_/SCD}
@@ -33,11 +36,4 @@ foreach endpoint $endpoints {
     set hold_text [expr {$hold eq "" ? "none" : [format %.3f [expr {[$hold slack] * 1e9}]]}]
     puts [format "%-52s %-13s %8s %8s" $endpoint $scene $setup_text $hold_text]
   }
-}
-
-# SYNC EDGE LOADS
-# The worst paths through the new polarity gates, in the functional mode.
-foreach scene {func_slow func_fast} {
-  report_checks -through [get_pins {u_eco1_sync_level_polarity/X u_eco1_sync_previous_polarity/X}] \
-    -path_delay min_max -scenes $scene -format end
 }

@@ -18,22 +18,25 @@ gds = "$flow_dir/usbl_chip.gds"
 [frozen]
 start = "build/layout/8_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_core.u_control.sync_falling$_DFFE_PN0P_"]
-reason = "The one new register, sync_falling (SYNC_CTRL), is a new sink of group B's core clock tree, next to sync_previous in chain 5. No released cell is removed or moved: new cells take the places of decap and fill cells, which are not compared, and the two resized buffers keep their places."
+except = ["u_core.u_control.sync_falling$_DFFE_PN0P_",
+          "_58362_", "_58364_", "_58367_", "_58756_",
+          "rebuffer11892", "rebuffer11893", "rebuffer11894", "rebuffer11895"]
+reason = "The one new register, sync_falling (SYNC_CTRL), is a new sink of group B's core clock tree, next to sync_previous in chain 5. The four gates and four repair inverters are the part of the read-data and key-counter cones of release 1.0 that the patched synthesis's cones replace, and drive nothing after the netlist update, so the ECO removes them. No released cell moves: new cells take the places of decap and fill cells, which are not compared, and the two resized buffers keep their places."
 
 # ECO BOUNDS
 # The patched synthesis grows the fan-in cones of the changed registers by 24
-# cells (345 against 321, make eco1-cones), which bounds the logic of the
-# change. Up to six more cells and two resized ones come from the slew and
-# hold repairs of release 1.0's A_DIN[42] driver and 0.1 ns hold margin. A
-# new or resized cell changes at most two nets on average.
+# cells (345 against 321, make eco1-cones), which bounds the new logic; no
+# more released gates go than new ones come. Three hold cells for the ends
+# under release 1.0's 0.1 ns margin, up to eight slew buffers for the new
+# nets, and two resized buffers (A_DIN[42]'s driver, one hold repair) come
+# on top. A changed cell touches at most three nets.
 [[goal]]
 figure = "cells_added"
-max = 30
+max = 35
 
 [[goal]]
 figure = "cells_removed"
-max = 0
+max = 24
 
 [[goal]]
 figure = "cells_resized"
@@ -45,7 +48,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 64
+max = 105
 
 # DECKS
 # The kit's extra rules run on one core for over an hour at this size, and a
