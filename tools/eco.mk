@@ -41,14 +41,15 @@ ECO1_START_SPEF = $(BUILD_DIR)/8_final_slow.spef $(BUILD_DIR)/8_final_fast.spef
 $(ECO1_LAYOUT)/eco.sha256: FORCE $(ECO1_START_SPEF) $(ECO1_NETLIST)
 	@mkdir -p $(@D)
 	@{ laypnr -version; sha256sum $(ECO1_START) $(ECO1_START_SPEF) $(ECO1_NETLIST) $(BUILD_DIR)/scan_chains.txt \
-	   eco/eco1_layout.tcl tools/eco_hold_repair.tcl \
+	   eco/eco1_layout.tcl tools/eco_hold_repair.tcl tools/eco_netlist_update.tcl \
 	   $(FLOW_COMMON) flow/modes.tcl flow/timing_report.tcl $(SDC) $(MODE_SDC); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(ECO1_LAYOUT)/8_final.odb: $(ECO1_LAYOUT)/eco.sha256
 	BUILD_DIR=$(abspath $(BUILD_DIR)) ECO_DIR=$(abspath $(ECO1_LAYOUT)) SDC=$(abspath $(SDC)) THREADS=$(THREADS) \
 	  SPEF_SLOW=$(abspath $(BUILD_DIR))/8_final_slow.spef SPEF_FAST=$(abspath $(BUILD_DIR))/8_final_fast.spef \
-	  ECO_HOLD_REPAIR=$(abspath tools/eco_hold_repair.tcl) ECO_NETLIST=$(abspath $(ECO1_NETLIST)) $(PNR) -log $(ECO1_LAYOUT)/eco.log eco/eco1_layout.tcl > /dev/null \
+	  ECO_HOLD_REPAIR=$(abspath tools/eco_hold_repair.tcl) ECO_NETLIST=$(abspath $(ECO1_NETLIST)) \
+	  ECO_NETLIST_UPDATE=$(abspath tools/eco_netlist_update.tcl) $(PNR) -log $(ECO1_LAYOUT)/eco.log eco/eco1_layout.tcl > /dev/null \
 	  || { tail -30 $(ECO1_LAYOUT)/eco.log; exit 1; }
 	@test -f $@
 
