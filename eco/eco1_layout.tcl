@@ -97,9 +97,9 @@ if {$worst_setup < $setup_margin || $worst_hold < $hold_margin} {
 # NEW LOGIC
 # The fan-in cones of the changed registers come from the patched RTL's
 # synthesis, spliced into release 1.0's netlist with the new register after
-# sync_previous in its chain (scripts/splice_cones.py). update_netlist keeps
-# every released cell that still serves, adds what the cones need beyond
-# them, and removes the gates that no longer drive anything.
+# sync_previous in its chain (scripts/splice_cones.py). The netlist update
+# keeps every released cell that still serves, adds what the cones need
+# beyond them, and removes the gates that no longer drive anything.
 set masters_repaired [dict create]
 foreach inst [$block getInsts] {
   dict set masters_repaired [$inst getName] [[$inst getMaster] getName]
@@ -107,11 +107,11 @@ foreach inst [$block getInsts] {
 set sync_previous [control_register {sync_previous$_DFF_PN0_}]
 set sync_falling_name [control_register {sync_falling$_DFFE_PN0P_}]
 set sync_previous_net [register_output {sync_previous$_DFF_PN0_}]
-update_netlist $::env(ECO_NETLIST)
+source $::env(ECO_NETLIST_UPDATE)
 
 # NEW REGISTER
-# update_netlist hangs sync_falling on any buffered copy of its clock, scan
-# enable and reset. It goes onto sync_previous's clock leaf and scan enable
+# The netlist update hangs sync_falling on any buffered copy of its clock,
+# scan enable and reset. It goes onto sync_previous's clock leaf and scan enable
 # instead, since it stands beside that register in group B's chain 5, and
 # onto the core reset net of irq, whose buffer has room for a load.
 set sync_falling [find_inst $sync_falling_name]
