@@ -179,14 +179,15 @@ eco1-signoff-run: eco1-gds
 	signoff run $(ECO1_CONFIG) $(ECO1_SIGNOFF_FLAGS)
 
 eco1-signoff: eco1-gds
-	$(MAKE) eco1-signoff-run eco1-own-checks eco1-timing-report eco1-paths eco1-equivalence eco1-shift-sim-bad-input -k
+	$(MAKE) eco1-signoff-run eco1-own-checks eco1-timing-report eco1-paths eco1-crosstalk eco1-cones eco1-equivalence \
+	  eco1-shift-sim-bad-input -k
 
 # The cells around the ECO, the new ones in red, for the documents
 # (doc/eco1_area.png is this picture of the run that the README names).
 .PHONY: eco1-picture
 eco1-picture: $(ECO1_DIR)/layout/8_final.def scripts/placement_picture.py
 	python3 scripts/placement_picture.py $< $(ECO1_DIR)/eco1_area.png \
-	  --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef --area 1180 1140 1640 1660 \
+	  --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef --area 1120 1140 1640 1660 \
 	  --highlight 'eco1_c*' --highlight 'eco168*' --highlight 'load_slew168*' --highlight 'u_core.u_control.sync_falling*' --scale 3
 
 # ECO BOUNDS

@@ -218,17 +218,18 @@ below. Run r14 is the ECO's layout and sign-off.
        and about 40 nets, not 30, have changed pins.
      - medium
      - The bounds follow the sign-off's counts, which leave decap and fill
-       cells out: 20 cells added (16 of the change), none removed,
-       resized or moved, 60 nets rerouted.
+       cells out. Since run r17 they are derived from the growth of the
+       changed registers' cones in synthesis (24 cells): 35 cells added,
+       24 removed, 2 resized, none moved, 105 nets rerouted.
      - Sign-off ``frozen`` and ``goals`` of ``usbl_chip-eco1``.
    * - E3
      - A 15 um window around a starting place may hold no 35-site run for
        the scan flop.
      - medium
      - The script stops if a new cell cannot be placed, and logs every new
-       cell's starting place, final place and displacement. In runs r14 and r15 the
-       scan flop moved 9.27 um from its starting place and no other new cell
-       more than 6.01 um.
+       cell's starting place, final place and displacement. In run r17 no
+       new or resized cell moved more than 8.87 um from where the netlist
+       update or the repair put it.
      - ECO script log, sign-off ``placement`` and ``frozen``.
    * - E4
      - A write of ``SYNC_CTRL`` in the same cycle as a pin change was not
@@ -268,3 +269,26 @@ below. Run r14 is the ECO's layout and sign-off.
      - Shift simulation on the changed layout: 7,773 register values a
        load, none differing (run r14), and the floorplan check's chain
        balance.
+   * - E8
+     - Runs r14 to r16 mapped the change into gates by hand in the ECO
+       script. A later change to the RTL patch would not reach the layout,
+       and only the equivalence check would notice.
+     - medium
+     - The ECO takes the changed registers' fan-in cones from the patched
+       RTL's synthesis, splices them into release 1.0's netlist and lets
+       the layout tool's netlist update keep what still serves and remove
+       what drives nothing.
+     - Equivalence of the ECO netlist with the patched RTL (sign-off
+       ``equiv`` and ``rtl``, ``make eco1-equivalence``), sign-off
+       ``frozen``, run r17.
+   * - E9
+     - Release 1.0 left two layout items: the slew estimate with switching
+       neighbours on the state store's ``A_DIN[42]`` at 0.556 ns against
+       the repairs' 0.357 ns aim, and hold 4 ps under the flow's own
+       0.1 ns margin.
+     - low
+     - The ECO sizes the ``A_DIN[42]`` driver up in place and pads the ends
+       under the margin 20 ps past it, on the extracted wires.
+     - ``make eco1-crosstalk`` (driver, slew and slew-repair trial before
+       and after), ``make eco1-paths`` and ``make eco1-timing-report``,
+       sign-off ``slack``; run r17.

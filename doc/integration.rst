@@ -322,13 +322,31 @@ finds no change but the one new clock sink. What an integrator sees:
   ``u_core.u_control.sync_previous$_DFF_PN0_`` at position 546, and every
   later element of chain 5 moves up by one. Patterns made for release 1.0
   do not fit release 1.1.
-* 16 cells are added among the cells of ``control``, between 1,320 and
-  1,480 um in x and 1,230 and 1,460 um in y (die coordinates).
+* The new logic, 23 cells and 4 slew buffers, lies among the cells of
+  ``control`` between 1,140 and 1,610 um in x and 1,170 and 1,650 um in y
+  (die coordinates), and 8 released cells of the old read-data and
+  counter cones are gone. Three hold buffers on the ends that release 1.0
+  left under its 0.1 ns margin, the state store's ``A_DIN[5]`` among them,
+  were added, ``hold15938`` on the state store's ``A_DIN[42]`` is a
+  ``sg13g2_buf_2`` and ``load_slew13599`` a ``sg13g2_buf_1``, in their
+  places. Hold is at least +0.1 ns in every mode at the fast corner.
 
-``make eco1-views`` writes release 1.1's views into ``build/views_eco1``,
-the same set as ``make views`` writes for release 1.0 and from the same
-scripts, with the changed layout's GDS, netlist, DEF, SPEF and chain
-definition.
+Release 1.1's hand-off views come from ``make views RELEASE=1.1`` (the same
+as ``make eco1-views``) into ``build/views_eco1``, from the same scripts as
+release 1.0's and each corner's timing in a session of its own:
+
+=========================================  ==========================================
+view                                       files
+=========================================  ==========================================
+layout                                     ``usbl_chip.gds``, ``8_final.def``
+netlist                                    ``usbl_chip.v`` (no fill or pad filler)
+scan chain definition                      ``scan_chains.txt`` (chain 5 at 972)
+abstract                                   ``usbl_chip.lef``
+timing model per corner                    ``usbl_chip_slow.lib``, ``_typ``, ``_fast``
+parasitics per corner                      ``usbl_chip_slow.spef``, ``_typ``, ``_fast``
+constraints per mode                       ``func.sdc``, ``shift.sdc``, ``capture.sdc``
+                                           and the files they read
+=========================================  ==========================================
 
 Open items
 ----------

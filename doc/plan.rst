@@ -877,39 +877,66 @@ the sources. Both registers are decoded on the whole 15-bit word address.
 Netlist change
 ~~~~~~~~~~~~~~
 
-No tool computes a functional patch, so the ECO script edits the final
-database by name. It finds the registers of ``control`` by their names, which
-synthesis keeps, and the one sync-edge gate as the only logic load shared by
-the synchronizer's output and ``sync_previous``. It stops on anything else.
+The patched RTL is synthesized with release 1.0's script, and the fan-in
+cones of the registers that the patch changes are taken from that netlist:
+``sync_falling``, bits 0 and 16 of the read data register, ``status[3]``
+(``STATUS.sync_seen``) and the 24 bits of ``key_count``. The cones end at
+registers, SRAMs, clock gates and pads, whose names are the same in both
+netlists. They hold 345 cells in the patched synthesis against 321 in
+release 1.0's, so the change itself is about 24 cells.
+
+The cones are spliced into release 1.0's final netlist in place of its own,
+with the new register after ``sync_previous`` in chain 5, and the layout
+tool's netlist update takes the routed database onto that netlist. Its
+solver pairs the new cones with the released logic net by net, keeps every
+released cell that still serves, adds only what is new, and removes the
+gates that no longer drive anything. In run r17 it proved 148 nets equal and
+gave up on none:
 
 =========================================  =====  ==========================================
-function                                   cells  kind
+change                                     cells  kind
 =========================================  =====  ==========================================
-address is 0x0018 or 0x0019               5      three 4-input NORs, a NAND4, a NOR2B
-address is 0x0019                         1      AND2
-read data bit 16, ORed with 0x0018        2      NAND2B
-read data bit 0, ORed with 0x0018 and     3      NAND2B, NAND2
-0x0019 when ``sync_falling`` is set
-write enable and hold of ``sync_falling`` 2      AND3, MUX2
-``sync_falling``                          1      scan flop with reset (``sdfrbpq_1``)
-sync edge polarity                        2      XOR2 on each input of the edge gate
-total                                     16
+new logic from the cones                   15     NAND, NOR, AOI, OAI, OR and AND-OR gates
+inverters                                  6      polarity of paired nets
+tie cell                                   1      a constant input of the cones
+``sync_falling``                           1      scan flop with reset (``sdfrbpq_1``)
+released gates that drive nothing          -8     4 gates of the old read-data and counter
+                                                  cones, 4 repair inverters on them
 =========================================  =====  ==========================================
 
-Address bit 0 feeds the AND2 alone, and the other gates take the decoded
-0x0019 from it. Its register already drives six inputs, and the kit's
-Liberty allows eight (run r14 fed bit 0 to three gates and failed the
-sign-off's fanout item). The script stops if any net that a new cell reads
-drives more than eight inputs.
+The netlist update hangs the new register on whichever buffered copy of its
+clock, scan enable and reset it finds first. The script moves them to
+``sync_previous``'s clock leaf and scan enable, its neighbour in function
+and in the chain, and to the reset net of ``irq``. ``sync_previous`` and the
+synchronizer are reset by ``rst_n`` alone, so that a soft reset with
+``sync_in`` high makes no edge, while ``sync_falling`` must follow the core
+reset like every other register. A soft reset thus clears ``sync_falling``
+with the level and ``sync_previous`` left equal, which makes no edge either.
+The script stops if any net that a new cell reads, clock, scan enable and
+reset included, drives more than eight inputs, the kit's limit (run r14, an
+earlier hand-written form of the change, failed the sign-off's fanout item
+on address bit 0).
 
-The new register takes its clock and scan enable from ``sync_previous``,
-its neighbour in function and in the chain, and its reset from ``irq``.
-``sync_previous`` and the synchronizer are reset by ``rst_n`` alone, so
-that a soft reset with ``sync_in`` high makes no edge, while ``sync_falling``
-must follow the core reset like every other register. A soft reset thus
-clears ``sync_falling`` with the level and ``sync_previous`` left equal,
-which makes no edge either. Group B's scan enable reaches the new register
-through the pipelined enable, as for every group B register.
+Release 1.0's own items
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Two items of release 1.0's layout are mended in the same ECO, each at its
+cause, before the new logic goes in. The script times release 1.0's final
+layout on its extraction, as the 7_eco stage did.
+
+* ``A_DIN[42]`` of the state store SRAM. Release 1.0's hold buffer on it
+  (``hold15938``, ``sg13g2_buf_1``) drives about 350 um of wire, and the
+  layout tool's estimate of what switching neighbours add put its slew at
+  0.556 ns against the 0.357 ns that repairs aim at. Slew repair would have
+  sized it up but found one site too few. The ECO takes the decap and fill
+  cells around it out first, so slew repair sizes it to ``sg13g2_buf_2`` in
+  place.
+* The 0.1 ns hold margin. The 7_eco stage repaired hold to +0.101 ns on
+  estimated wires for the nets that it changed, and the routed wires then
+  took up to 4 ps back (+0.097 ns at ``A_DIN[5]``, +0.099 at a correlator
+  scan input). The ECO repairs only the ends under the margin, on the
+  extracted wires, and aims them 20 ps past it, more than the estimate's
+  error. Three hold buffers and one buffer sized down did it.
 
 Scan
 ~~~~
@@ -924,48 +951,39 @@ shift simulation's patterns are made.
 Placement and routing
 ~~~~~~~~~~~~~~~~~~~~~
 
-Every gap of the released rows holds a decap or fill cell. Each new cell
-starts at the mean place of the pins that it connects, the decap and fill
-cells within 15 um of it are taken out, every other cell is locked, and the
-detailed placer puts only the new cells on legal sites. Decaps go back where
-their place is still free, and fill cells close the rest. Nets with a new or
-changed pin lose their wires and are routed again by the incremental global
-router and the detailed router, which may also move the wires of
-neighbouring nets.
+Every gap of the released rows holds a decap or fill cell. New cells start
+where the netlist update puts them, near their loads. The decap and fill
+cells within 15 um of a new or resized cell are taken out, every other cell
+is locked, and the detailed placer puts only those cells on legal sites.
+Decaps go back where their place is still free, and fill cells close the
+rest. Slew repair then runs on the new nets, with the same placement for
+what it adds. Nets with a new, removed or changed pin lose their wires and
+are routed again by the incremental global router and the detailed router,
+which may also move the wires of neighbouring nets.
 
 The ECO holds the released layout to these bounds, which the sign-off
 configuration ``usbl_chip-eco1`` states as goals on its ``frozen`` figures:
 
-* no released cell moved, resized or removed (the frozen check leaves decap
-  and fill cells out of its counts),
-* at most 20 cells added, the 16 of the change and up to four delay or
-  antenna cells,
-* at most 60 nets rerouted: the 16 new nets, about 30 released nets with a
-  new or changed pin (the 15 address bits, ``execute``, ``request_write``,
-  ``request_data[0]``, the two read data inputs, the level,
-  ``sync_previous``, and the clock leaf, reset and scan enable of the new
-  register), and the router's neighbours,
+* no released cell moved (the frozen check leaves decap and fill cells out
+  of its counts),
+* at most 35 cells added: the change's 24, three hold cells and up to eight
+  slew buffers for the new nets,
+* at most 24 released cells removed, no more than the new logic brings, and
+  the frozen table names each one that the netlist update removes,
+* at most 2 cells resized, the two buffers of the hold and slew items,
+* at most 105 nets rerouted, three for each added cell,
 * die, core, pins and pad ring unchanged, and the clock tree unchanged apart
   from the new sink.
 
 Timing
 ~~~~~~
 
-The new paths are short and lie inside group B's clock:
-
-* ``request_address`` to the read data register: five gate levels in place
-  of the read mux's, well inside 8.51 ns.
-* ``request_data[0]`` and ``execute`` to ``sync_falling``, through the AND4
-  and the MUX2.
-* ``sync_falling`` to ``status[3]`` and ``key_count``, one XOR2 ahead of the
-  released edge gate.
-* the scan link from ``sync_previous``, which has no logic between the
-  flops, as elsewhere in the chains.
-
-The ECO script times the changed layout in every mode at both corners with
-the sign-off run's extraction. Any hold miss on the new paths is repaired
-with delay cells on those pins alone, so that no released net is touched for
-timing.
+The new paths lie inside group B's clock: the address and request data to
+``sync_falling`` and to the read data register, ``sync_falling`` to
+``status[3]`` and ``key_count``, and the scan link from ``sync_previous``.
+Setup is not repaired on the routed layout, which has 0.4 ns over the
+0.3 ns margin, and the script stops if the margin is missed. The worst new
+path, to read data bit 16, has +1.761 ns at the slow corner in run r17.
 
 Verification
 ~~~~~~~~~~~~
