@@ -183,10 +183,11 @@ eco1-signoff: eco1-gds
 	  eco1-shift-sim-bad-input -k
 
 # The cells around the ECO, the new ones in red, for the documents
-# (doc/eco1_area.png is this picture of the run that the README names).
+# (doc/eco1_area.png is this picture of the run that the README names), and
+# the whole layout.
 .PHONY: eco1-picture
-eco1-picture: $(ECO1_DIR)/layout/8_final.def scripts/placement_picture.py
-	python3 scripts/placement_picture.py $< $(ECO1_DIR)/eco1_area.png \
+eco1-picture: $(ECO1_DIR)/usbl_chip.png $(ECO1_DIR)/layout/8_final.def scripts/placement_picture.py
+	python3 scripts/placement_picture.py $(ECO1_DIR)/layout/8_final.def $(ECO1_DIR)/eco1_area.png \
 	  --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef --area 1120 1140 1640 1660 \
 	  --highlight 'eco1_c*' --highlight 'eco168*' --highlight 'load_slew168*' --highlight 'u_core.u_control.sync_falling*' --scale 3
 
@@ -200,6 +201,12 @@ ECO1_CHANGED := 'u_control\.spi_read_data\[(0|16)\]' 'u_control\.status\[3\]' 'u
 eco1-cones: eco1-synth synth
 	python3 scripts/register_cones.py $(SYNTH_NETLIST) $(ECO1_CHANGED)
 	python3 scripts/register_cones.py $(ECO1_SYNTH) 'u_control\.sync_falling' $(ECO1_CHANGED)
+
+# The whole release 1.1 layout, drawn as release 1.0's (doc/usbl_chip_eco1.png)
+$(ECO1_DIR)/usbl_chip.png: $(ECO1_DIR)/layout/8_final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@) \
+	  PICTURE_WIDTH=$(PICTURE_WIDTH) openroad -no_init -exit flow/picture.tcl > $(ECO1_DIR)/picture.log 2>&1 \
+	  || { tail -20 $(ECO1_DIR)/picture.log; exit 1; }
 
 ECO1_BENCH_OUT ?= build/signoff_eco1_bench
 eco1-bench: eco1-sources
