@@ -178,7 +178,12 @@ domain alone for 16 core cycles: registers, correlator, history, loop and
 filter engines and the sample timeline. It keeps the SRAM contents, the ADC
 domain and the SPI slave. While it lasts, SPI writes are dropped and reads
 return zero with the reset flag, and a request that arrives during it is never
-acted on later.
+acted on later. A request arrives when its frame's request reaches the core,
+so a frame that starts during the reset and ends after it is acted on. The
+reset flag reaches the SPI slave through a synchronizer on the SPI clock, so
+a read whose request comes within about two SPI clock periods after the
+reset ends can still return zero with the flag, while a write in that
+window is applied. Host software reads again after such a refusal.
 
 ``CTRL.adc_reset`` holds the ADC domain in reset. No frames arrive, and the
 frame watchdog sets ``adc_frame_error`` 160 core cycles after the last frame.
