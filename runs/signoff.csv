@@ -14,16 +14,16 @@ usbl_chip,synth_cells,38132
 usbl_chip,timed_endpoints,83743
 usbl_chip,wire_length_um,3.88201e+06
 usbl_chip-eco1,bench_sweep_cycles,20141
-usbl_chip-eco1,cell_area_um2,889016
+usbl_chip-eco1,cell_area_um2,889032
 usbl_chip-eco1,core_area_um2,4.12045e+06
 usbl_chip-eco1,die_area_um2,7.6176e+06
 usbl_chip-eco1,excepted_endpoints,47546
 usbl_chip-eco1,exceptions,29
-usbl_chip-eco1,hold_slack_ns,0.09644
+usbl_chip-eco1,hold_slack_ns,0.1004
 usbl_chip-eco1,max_delays_ns,8.5
 usbl_chip-eco1,period_ns,8.51
-usbl_chip-eco1,power_mw,25.0795
-usbl_chip-eco1,setup_slack_ns,0.713592
+usbl_chip-eco1,power_mw,25.0808
+usbl_chip-eco1,setup_slack_ns,0.713452
 usbl_chip-eco1,synth_cells,38312
 usbl_chip-eco1,timed_endpoints,83754
-usbl_chip-eco1,wire_length_um,3.884e+06
+usbl_chip-eco1,wire_length_um,3.88562e+06
