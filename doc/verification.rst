@@ -147,7 +147,53 @@ Two survivors of earlier runs no longer count. The ADC frame copy is now
 taken on a clock gated by the new-frame pulse, so the enable that the old
 mutant changed is gone and that mutant is not drawn. ``busy`` stuck at 1 in
 the Kalman unit's sequence advance is still drawn, but it now changes only
-the enable of a clock gate, and the check set it aside by its rule.
+the enable of a clock gate. Whether the check sets it aside depends on the
+machine's load, as the next paragraph shows.
+
+The check sets a survivor aside only when its own proof that the mutant
+shows nowhere but at a clock gate's test pin ends in time. For mutant 103
+(``busy`` stuck at 1 in the Kalman unit's ``sequence_advance``) that proof
+is a PDR run on a limit of 24 CPU-seconds, loading included. It does the same
+work in every run (each of 14 logs ends with the same 388-clause invariant
+in frame 32) but took 13.4 to 20.3 s of CPU time on this machine, more the
+busier the machine was. Two copies of the check's own command run side by
+side were both killed at the limit, in frame 19. When the proof ends, 103 is
+set aside and a redrawn mutant (110, caught by ``test=status``) takes its
+place, which gives 18 of 20. When it is killed, 103 counts as a survivor and
+nothing is redrawn, which gives 17 of 20. That the review's run lost the
+proof this way is our reading: its log was not kept. Our own run r17, a
+sign-off of the ECO beside other jobs at a load of about 13, did lose it
+(17 of 20, survivors 97, 98 and 103).
+
+=====================================  ====================  =================
+run                                    control mutants       103
+=====================================  ====================  =================
+r11, release 1.0 (80cd533)             18 of 20              set aside
+review run of c5409a9, clean clone     17 of 20              survived
+r15, release 1.1 ECO                   18 of 20              set aside
+r17, release 1.1 ECO, loaded machine   17 of 20              survived
+r18, release 1.0                       18 of 20              set aside
+r18, release 1.1                       17 of 20              survived
+r19, release 1.1 release run           18 of 20              set aside
+=====================================  ====================  =================
+
+No test can catch 103, since it never reaches a port. ``busy``,
+``sequence_step`` and ``state_request`` are reset together by the core
+reset, and every assignment that clears ``busy`` also sets
+``sequence_step`` and ``state_request`` to 0, so ``busy`` low means both are
+0 in every cycle after a reset. ``state_grant`` is the state store's grant
+of ``state_request`` and is 0 then too. The original and the mutant
+expression are thus both 0 while the unit is idle and are the same
+expression while it is busy, so ``sequence_advance``, the clock gate's
+enable and every register of the unit are equal in every cycle, in
+functional and test mode. A difference needs a state that no reset reaches
+(``busy`` low with a step other than 0), which only a scan load could give,
+and the mutants check works on the RTL without scan. A proof of our own,
+outside the repository, confirmed it for the unit's control outputs with
+the grant and the test enable free (a miter with PDR, which fails as it
+should when the mutant is made ``busy |`` instead); the 64-bit write data
+was left out, since the proof did not end within 10 minutes with it, and
+rests on the argument above.
 
 Three mutants survived. We list them as equivalent at the chip's ports, by
 the arguments below. None of them changes a port in any input sequence that
@@ -196,26 +242,45 @@ release     ``REVISION`` and ``SYNC_CTRL`` after ``rst_n`` and after a soft
             ``SYNC_CTRL`` write meeting an edge, swept one core cycle a
             step; a soft reset with ``sync_in`` high making no edge; a
             write dropped during a soft reset; ``REVISION`` read during a
-            soft reset giving zero with the reset flag
+            soft reset giving zero with the reset flag; sync pulses of 2,
+            3.5 and 20 core cycles at five phases of the core clock, the
+            falling edge's ``tx_key`` and ``irq`` traces equal to the
+            rising edge's bit for bit; a ``SYNC_CTRL`` write with
+            ``sync_in`` held high and held low during a running count,
+            which neither restarts nor stops it; ``rst_n`` and the soft
+            reset each in mid-traffic (three cases each: during a
+            ``REVISION`` read, a ``SYNC_CTRL`` write and a ``KEY0_WIDTH``
+            write, with keys counting), then a ``REVISION`` read or a
+            ``SYNC_CTRL`` read or write in the first frame after the reset;
+            a sweep that finds the first core cycle after a soft reset in
+            which a ``SYNC_CTRL`` write is applied
 ==========  ==============================================================
 
 The run was written from the Interface document alone. Built against
-release 1.0's RTL it fails 27 of its checks, so it tells the releases
+release 1.0's RTL it fails 60 of its checks, so it tells the releases
 apart. Its write-meets-edge sweep assumes that a write to ``SYNC_CTRL``
 lands in the same core cycle after its request as a write to ``STATUS``,
 which the Interface document implies but does not state, and it sweeps two
 of the four write and edge combinations (0 to 1 with a rising edge, 1 to 0
-with a falling edge). The falling and rising latencies were compared at one
-phase of ``sync_in`` against the core clock.
+with a falling edge). The traces assume the same latency at every phase in
+a simulation without delays. The first-cycle check after a soft reset
+covers writes only: with the core clock held, a read within about two SPI
+clock periods of the reset's end is still refused (doc/interface.rst,
+Resets), so reads are checked in the first frame after the shortest gap.
 
-In the ECO's sign-off runs r15 and r16 the twelve runs pass (25.7 s
-together in r15), lines are covered 1,390 of 1,390 and branches 658 of 661 (the three ``else`` arms given above), and
-the mutants check caught 29 of 30 overall and 18 of 20 in control logic,
-with the same three survivors as release 1.0. No mutant of the draw lies in
-the new logic of ``control``, so the mutants say nothing about it either
-way; the release run's checks are its test. Three faults of the release
-1.1 configuration spoil the patched ``control`` in the build's copy:
+The twelve runs took 33.8 s together in a bench-only run on a quiet
+machine (the release run 2.4 s of it), and 30.7 to 36.1 s in the runs of
+the bench's development. Inside the whole sign-off runs, where other checks
+run beside the bench, they took 40 s (r18, release 1.1 with the earlier
+bench), 41 s (r18, release 1.0's unchanged bench) and 41.7 s (the release
+run r19, the release run 3.8 s of it), and the sign-off noted each as over
+the 40 s that it asks for. In r19, lines are covered 1,390 of 1,390 and
+branches 658 of 661 (the three ``else`` arms given above), and the mutants
+check caught 29 of 30 overall and 18 of 20 in control logic, with 103 set
+aside. No mutant of the draw lies in the new
+logic of ``control``, so the mutants say nothing about it either way; the
+release run's checks are its test. Three faults of the release 1.1
+configuration spoil the patched ``control`` in the build's copy:
 ``SYNC_CTRL`` decoded on five address bits, a sync edge that ignores
 ``SYNC_CTRL``, and ``REVISION`` at 0x00010000. The release run failed on
-each in the faults check of run r16 (and of its own partial run before).
-
+each in the faults check of r18 and of the release run r19.

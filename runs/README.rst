@@ -36,11 +36,17 @@ r15    74a2ab7  ECO GDS and   +0.714    0        +0.096   n/r       0      0.889
                 sign-off
 r16    6603b94  release run   +0.714    0        +0.096   n/r       0      0.889
                 (r15 layout)
+r17    bd3b07b  ECO GDS and   +0.714    0        +0.100   n/r       0      0.889
+                sign-off
+r18    abd3152  both GDS and  +0.714    0        +0.100   n/r       0      0.889
+                sign-offs
+r19    b8b5904  release run   +0.714    0        +0.100   n/r       0      0.889
+                (ECO)
 =====  =======  ============  ========  =======  =======  ========  =====  ===============
 
 signoff.csv holds the figures of the last whole sign-off run of each
 configuration, written by ``signoff run --record``: run r11 for release 1.0
-(``usbl_chip``) and run r15 for the release 1.1 ECO (``usbl_chip-eco1``),
+(``usbl_chip``) and run r18 for the release 1.1 ECO (``usbl_chip-eco1``),
 each from a clean clone. The sign-off's record check compares later runs
 with them.
 
@@ -49,12 +55,17 @@ r14 to r16 are the release 1.1 ECO on release 1.0's final database
 overflow figure (n/r); the detailed router ended with no violation in each.
 DRC is the sign-off deck on the ECO's GDS. r14 failed the
 fanout item, r15 is the fixed ECO from a clean clone, recorded, and r16 the
-release run on r15's layout.
+release run on r15's layout. r17 to r19 are the ECO from the patched
+synthesis, which also mends release 1.0's ``A_DIN[42]`` driver and hold
+margin (runs/r17_r19_release_1_1_eco.rst): r17 in the working tree, r18
+``make signoff`` of both releases from a clean clone, recorded for
+``usbl_chip-eco1``, and r19 the release run. The r18 row gives release
+1.1's figures; its release 1.0 figures are r13's.
 
 Records: r01_taps_trial.rst, r02_first_routed_chip.rst, r04_r05_closure.rst,
 r06_signoff_open.rst, r07_extra_rules.rst, r08_second_review.rst,
 r09_tie_cells.rst, r11_eco.rst, r12_release.rst,
-r13_rebuild.rst, r14_r16_release_1_1.rst. r08 is the
+r13_rebuild.rst, r14_r16_release_1_1.rst, r17_r19_release_1_1_eco.rst. r08 is the
 whole sign-off of the r07 layout again, with the bench runs of the second
 plan review. r09 places the SRAMs' tie cells in their channels, which
 clears the floorplan check's last miss, and r10 signs off r09's layout
