@@ -150,6 +150,41 @@ views-1.0: gds $(foreach corner,slow typ fast,$(BUILD_DIR)/8_final_$(corner).spe
 	    || { tail -20 $(VIEWS_DIR)/views_$$corner.log; exit 1; }; \
 	done
 
+# EXTRA RULES AND STRICT ANTENNA DECK
+# Both run outside make signoff, on one core for 40 to 60 minutes each, on
+# the GDS of RELEASE. The extra rules run from a copy of the release's
+# configuration with extra_rules = true. The strict deck is the kit's
+# antenna deck, changed at run time to count no diffusion that only a higher
+# metal joins, and so also finds the output pads' inputs, whose LEF pins
+# carry no antenna values.
+DECK_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+RELEASE_CONFIG = $(if $(filter 1.1,$(RELEASE)),$(ECO1_CONFIG),$(SIGNOFF_CONFIG))
+RELEASE_GDS = $(if $(filter 1.1,$(RELEASE)),$(ECO1_LAYOUT),$(BUILD_DIR))/usbl_chip.gds
+EXTRA_OUT := build/extra_rules_$(RELEASE)
+ANTENNA_OUT := build/strict_antenna_$(RELEASE)
+.PHONY: extra-rules strict-antenna strict-antenna-bad-input
+extra-rules:
+	mkdir -p $(EXTRA_OUT)
+	awk 'BEGIN { print "name = \"usbl_chip-extra-$(RELEASE)\"" } /^\[/ { table = 1 } \
+	  !table && /^name = / { next } { sub(/^extra_rules = false/, "extra_rules = true"); print }' \
+	  $(RELEASE_CONFIG) > $(EXTRA_OUT)/usbl_chip_extra.toml
+	grep -q '^extra_rules = true' $(EXTRA_OUT)/usbl_chip_extra.toml
+	signoff run $(EXTRA_OUT)/usbl_chip_extra.toml --only drc --out $(EXTRA_OUT)/run
+
+strict-antenna: $(RELEASE_GDS) strict-antenna-bad-input
+	mkdir -p $(ANTENNA_OUT)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(DECK_DIR)'|" $(DECK_DIR)/antenna.drc > $(ANTENNA_OUT)/strict.drc
+	test $$(grep -c 'area(d) > 0.16 ? 0 :' $(ANTENNA_OUT)/strict.drc) -gt 0
+	rm -f $(ANTENNA_OUT)/antenna.lyrdb
+	klayout -b -r $(ANTENNA_OUT)/strict.drc -rd input=$(abspath $<) -rd topcell=usbl_chip \
+	  -rd report=$(abspath $(ANTENNA_OUT))/antenna.lyrdb > $(ANTENNA_OUT)/klayout.log 2>&1
+	python3 scripts/count_markers.py $(ANTENNA_OUT)/antenna.lyrdb
+
+strict-antenna-bad-input:
+	! python3 scripts/count_markers.py tests/cases/bad_layout/antenna_marker.lyrdb
+	! python3 scripts/count_markers.py tests/cases/bad_layout/floorplan.tcl
+
 # RELEASE 1.1
 # The functional ECO's RTL and bench are release 1.0's files with the patches
 # of eco/ applied, in a copy under build/eco1/src, so that the released
