@@ -178,3 +178,13 @@ eco1-shift-sim-bad-input: eco1-simulations
 	grep -q "^MISMATCH cycle .* scan_out\[5\]" $(ECO1_SHIFT_BAD)/unlinked_run.log
 	@grep -m 2 "^MISMATCH" $(ECO1_SHIFT_BAD)/unlinked_run.log
 	@echo "shift simulation failed on both of the ECO's bad inputs, as it must"
+
+# CROSSTALK PROBE
+# Tries to name the net that the crosstalk trial counts ahead of set or
+# reset pins or into blocks, by repeating the trial with halves of the
+# candidate pins connected. It stops where the halves do not separate.
+.PHONY: eco1-crosstalk-probe
+eco1-crosstalk-probe: $(ECO1_LAYOUT)/8_final.odb $(ECO1_SPEF)
+	set -o pipefail; $(PNR_ENV) TIMING_DB=$(abspath $<) SPEF_SLOW=$(abspath $(ECO1_LAYOUT))/8_final_slow.spef \
+	  SPEF_FAST=$(abspath $(ECO1_LAYOUT))/8_final_fast.spef $(PNR) -log $(ECO1_LAYOUT)/crosstalk_probe.log \
+	  tools/crosstalk_probe.tcl | grep '^probe'
