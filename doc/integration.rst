@@ -348,6 +348,11 @@ constraints per mode                       ``func.sdc``, ``shift.sdc``, ``captur
                                            and the files they read
 =========================================  ==========================================
 
+Release 1.1's GDS passes the sign-off's drc, lvs and density checks (runs
+r18 and r20), and in run r21 also the kit's extra DRC rules and the strict
+antenna deck (``make extra-rules strict-antenna RELEASE=1.1``), with no
+marker outside the pad cells.
+
 Open items
 ----------
 

@@ -175,6 +175,8 @@ r17, release 1.1 ECO, loaded machine   17 of 20              survived
 r18, release 1.0                       18 of 20              set aside
 r18, release 1.1                       17 of 20              survived
 r19, release 1.1 release run           18 of 20              set aside
+r20, release 1.0, replaced machine     18 of 20              set aside
+r20, release 1.1, replaced machine     17 of 20              survived
 =====================================  ====================  =================
 
 No test can catch 103, since it never reaches a port. ``busy``,
@@ -274,7 +276,9 @@ the bench's development. Inside the whole sign-off runs, where other checks
 run beside the bench, they took 40 s (r18, release 1.1 with the earlier
 bench), 41 s (r18, release 1.0's unchanged bench) and 41.7 s (the release
 run r19, the release run 3.8 s of it), and the sign-off noted each as over
-the 40 s that it asks for. In r19, lines are covered 1,390 of 1,390 and
+the 40 s that it asks for. In r20 they took 32.5 s inside the whole run
+(32.3 s for release 1.0's bench) with no note, and 45.8 s in a bench-only
+run beside a synthesis, with the note. In r19, lines are covered 1,390 of 1,390 and
 branches 658 of 661 (the three ``else`` arms given above), and the mutants
 check caught 29 of 30 overall and 18 of 20 in control logic, with 103 set
 aside. No mutant of the draw lies in the new

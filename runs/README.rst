@@ -42,6 +42,11 @@ r18    abd3152  both GDS and  +0.714    0        +0.100   n/r       0      0.889
                 sign-offs
 r19    b8b5904  release run   +0.714    0        +0.100   n/r       0      0.889
                 (ECO)
+r20    329270f  both GDS and  +0.714    0        +0.100   n/r       0      0.889
+                sign-offs
+r21    72eb310  extra rules,  n/a       n/a      n/a      n/a       0      0.889
+                strict
+                antenna (1.1)
 =====  =======  ============  ========  =======  =======  ========  =====  ===============
 
 signoff.csv holds the figures of the last whole sign-off run of each
@@ -61,11 +66,17 @@ margin (runs/r17_r19_release_1_1_eco.rst): r17 in the working tree, r18
 ``make signoff`` of both releases from a clean clone, recorded for
 ``usbl_chip-eco1``, and r19 the release run. The r18 row gives release
 1.1's figures; its release 1.0 figures are r13's.
+r20 is ``make signoff`` of both releases again from a clean clone on a
+replaced machine, compared with the recorded figures, and r21 the kit's
+extra DRC rules and the strict antenna deck on release 1.1's GDS
+(runs/r20_r21_replaced_machine.rst). r21's DRC column counts the extra
+rules' markers outside the pad cells.
 
 Records: r01_taps_trial.rst, r02_first_routed_chip.rst, r04_r05_closure.rst,
 r06_signoff_open.rst, r07_extra_rules.rst, r08_second_review.rst,
 r09_tie_cells.rst, r11_eco.rst, r12_release.rst,
-r13_rebuild.rst, r14_r16_release_1_1.rst, r17_r19_release_1_1_eco.rst. r08 is the
+r13_rebuild.rst, r14_r16_release_1_1.rst, r17_r19_release_1_1_eco.rst,
+r20_r21_replaced_machine.rst. r08 is the
 whole sign-off of the r07 layout again, with the bench runs of the second
 plan review. r09 places the SRAMs' tie cells in their channels, which
 clears the floorplan check's last miss, and r10 signs off r09's layout

@@ -79,7 +79,7 @@ driver (``hold15938``)                 ``sg13g2_buf_1``  ``sg13g2_buf_2``
 slew at the pin, slow corner           0.442 ns          0.227 ns
 slew at the pin, fast corner           0.151 ns          0.083 ns
 estimate with switching neighbours     0.556 ns (7_eco   no net flagged
-                                       stage's RSZ-9973)
+                                       stage's log)
 trial slew repair                      one net into a    nothing to
                                        block needing a   change
                                        sharper edge,
@@ -87,8 +87,8 @@ trial slew repair                      one net into a    nothing to
 =====================================  ================  ================
 
 Both trials also report one net ahead of set or reset pins that switching
-neighbours could flip (RSZ-9970), which they leave as it is; we did not find
-which net it is.
+neighbours could flip, which they leave as it is; we did not find which net
+it is (see runs/r20_r21_replaced_machine.rst for a later attempt).
 
 Hold, from the sign-off's slack items of r18 (ns, at least 0):
 

@@ -27,7 +27,11 @@ byte for byte), signed it off, built the ECO on it and signed that off with
 `--record`, with every own check of both. Bench, coverage and mutants are
 from the release run r19 (commit b8b5904), whose bench has the release
 run's newest checks. runs/r17_r19_release_1_1_eco.rst is the record;
-release 1.0's own figures are in section Release 1.0 below.
+release 1.0's own figures are in section Release 1.0 below. Run r20,
+`make signoff` of commit 329270f in a clean clone on a replaced machine,
+rebuilt both layouts with the same DEF hashes and found every recorded
+figure of both releases again, and every own check passed with the same
+figures (runs/r20_r21_replaced_machine.rst).
 
 | target | specification | measured (release 1.1) | source |
 |---|---|---|---|
@@ -45,23 +49,25 @@ release 1.0's own figures are in section Release 1.0 below.
 | power, functional workload | none given | 25.08 mW at the typical corner | sign-off power, r18 |
 | clock gating | rarely written registers gated | 4,740 of 7,774 registers (61.0%) behind 122 gates | scripts/clock_gating.py, r18 |
 | throughput | 23,500 cycles per chip period | 20,141 | bench `test=workload`, r18 |
-| bench | 12 runs, 40 s at most | 12 runs pass, the `test=release` checks among them; 33.8 s alone on a quiet machine, 41.7 s inside the release run r19, which the sign-off notes as over 40 s | sign-off bench, r19 and a bench-only run after it |
+| bench | 12 runs; the sign-off asks for under 40 s together | 12 runs pass, the `test=release` checks among them; 32.5 s inside r20's sign-off and 33.8 s alone on a quiet machine, but 41.7 s inside the release run r19 and 45.8 s beside a synthesis, which the sign-off notes as over 40 s | sign-off bench, r19, r20 and bench-only runs |
 | coverage | 90% of lines and branches | 100% and 99.5% (1,390 of 1,390 lines, 658 of 661 branches) | sign-off coverage, r19 |
 | mutants | 26 of 30, 14 of 20 in control | 29 and 18 (mutant 103 set aside; 17 of 20 in r18, where it survived) | sign-off mutants, r19 |
 | cells | about 32,000 planned (locked ceiling 64,000) | 38,312 after synthesis, 36,436 logic cells without buffers and ties | sign-off size, r18 |
 | ECO bounds | none given; ours, derived in the run record | 30 cells added, 8 removed, 2 resized, none moved, 96 nets rerouted (at most 35, 24, 2, 0, 105) | sign-off frozen, goals, r18 |
 | equivalence | ECO netlist equal to the patched RTL | equiv, rtl and our own proof pass | sign-off equiv, rtl; `make eco1-equivalence`, r18 |
-| DRC, LVS, density | clean | pass | sign-off drc, lvs, r18 |
+| DRC, LVS, density | clean | pass; the kit's extra rules and the strict antenna deck find no marker outside the pad cells | sign-off drc, lvs, r18; `make extra-rules strict-antenna RELEASE=1.1`, r21 |
 
 ## Status
 
 **Not signed off.** In run r18 both configurations gave SIGNOFF OPEN:
 release 1.0 with 28 checks passed and release 1.1 with 29, and in each only
-`routing` stayed open, on its `top_layer` item. That item counts ports as
+`routing` stayed open, on its `top_layer` item. Run r20 gave the same
+verdicts on a replaced machine (release 1.1 with 30 passed, its record
+check among them). That item counts ports as
 nets, and the chip's ports are its bond pads on TopMetal2, so it finds 42
 nets above Metal5 at the signal pads. It stands in signoff/pending as a
 fault of the check (`tool:`), one row for each configuration, tried again
-with sign-off 1.6d in r17 to r19, and scripts/check_wire_layers.py stands
+with sign-off 1.6d in r17 to r20, and scripts/check_wire_layers.py stands
 in for it: it finds every routed signal wire of both layouts on Metal1 to
 Metal5. While that item is open the chip is not signed off. The release run
 r19 of release 1.1 failed on that item alone, since its bars allow no open
@@ -79,11 +85,12 @@ the flow through placement in two lanes; in a clean clone of commit
 Open items:
 
 * `routing:top_layer` of both configurations, the fault of the check above.
-* Inside whole sign-off runs, where other checks run beside it, the bench's
-  twelve runs took 40 to 42 s (r18, r19; release 1.0's unchanged bench
-  41 s in r18), and the sign-off noted that as over the 40 s that it asks
-  for. Alone on a quiet machine release 1.1's bench took 33.8 s. The
-  margin is thin; r15 had measured 25.7 s.
+* The bench's time follows the machine's load. Its twelve runs took 40 to
+  42 s inside the whole sign-off runs r18 and r19 (release 1.0's unchanged
+  bench 41 s in r18) and 45.8 s beside a synthesis, and the sign-off noted
+  each as over the 40 s that it asks for. Inside r20 they took 32.3 s
+  (release 1.0) and 32.5 s (release 1.1), and alone on a quiet machine
+  33.8 s. The margin is thin; r15 had measured 25.7 s.
 * Three mutant survivors, the same as in release 1.0, are held equivalent
   at the ports by argument. Mutant 103 (Kalman `busy`) is set aside or
   survives by the machine's load, since the check's own proof runs on a
@@ -92,8 +99,11 @@ Open items:
   and the three faults.
 * The ECO's bounds were set after the first layout of the new method (r17)
   had shown its size, from the synthesized growth of the changed cones.
-* The kit's extra DRC rules and the strict antenna deck were not run on the
-  release 1.1 GDS; both passed on release 1.0's (r13).
+* The layout tool's crosstalk trial counts one net ahead of a set or reset
+  pin, or into a block, that switching neighbours could flip, on both
+  releases, and names none. `make eco1-crosstalk-probe` could not isolate
+  it, since the count does not add up over halves of the candidate pins
+  (r21). No limit asks for crosstalk.
 
 ## Release 1.1
 
@@ -129,6 +139,8 @@ final DEF, its bounds as goals and three faults.
 | r17, ECO from the patched synthesis, working tree | SIGNOFF OPEN, open: `routing:top_layer`; every own check passes |
 | r18, clean clone, `make signoff` with `--record` | release 1.0 SIGNOFF OPEN (28 passed), release 1.1 SIGNOFF OPEN (29 passed), each open on `routing:top_layer` alone; every own check of both passes |
 | r19, release run `--release`, clean clone of b8b5904 | SIGNOFF FAIL, 30 passed, failed: `routing`, on `top_layer` alone; faults 3 of 3, record 16 of 16 |
+| r20, clean clone of 329270f on a replaced machine, `make signoff` | release 1.0 SIGNOFF OPEN (28 passed), release 1.1 SIGNOFF OPEN (30 passed, record 16 of 16), each open on `routing:top_layer` alone; both DEFs hash as r18's; every own check of both passes |
+| r21, extra rules and strict antenna deck on the release 1.1 GDS, commit 72eb310 | extra rules PASS (3,371 s), strict antenna deck 0 markers in 31 rules (42 minutes) |
 
 The IR maps of both workloads on the release 1.1 layout are
 doc/eco1_ir_func.png (19.3 mW, 4.44 / 5.25 mV at the workload's power, VDD /
@@ -139,10 +151,11 @@ VSS) and doc/eco1_ir_shift.png (56.4 mW, 3.14 / 3.34 mV), both from run r18.
 ## Release 1.0
 
 Release 1.0 is commit 80cd533, laid out and signed off in run r11, again in
-r13 on a replaced machine, and a third time in r18 from a clean clone
-(SIGNOFF OPEN, 28 passed, open: `routing:top_layer`). Its release run r12
+r13 on a replaced machine, a third time in r18 from a clean clone and a
+fourth in r20 on another replaced machine (each SIGNOFF OPEN, 28 passed,
+open: `routing:top_layer`). Its release run r12
 failed on that item alone. `make gds` still builds it exactly: the final
-DEF of r18's clone hashes as r13's. Its picture is doc/usbl_chip.png and
+DEF of r18's and r20's clones hashes as r13's. Its picture is doc/usbl_chip.png and
 its IR maps doc/ir_func.png and doc/ir_shift.png (run r11).
 
 | figure | release 1.0 (r18, as r13) |
@@ -173,6 +186,7 @@ folder.
 | `make eco` | release 1.1: the patched RTL's synthesis, the spliced netlist and the ECO on release 1.0's final database, to GDS |
 | `make eco1-signoff` | release 1.1's sign-off, own checks, timing report, path report, crosstalk trial, cone sizes, equivalence and shift bad inputs |
 | `make eco1-picture` | the whole release 1.1 layout and the cells around the ECO |
+| `make extra-rules strict-antenna` | the kit's extra DRC rules and the strict antenna deck on the GDS of `RELEASE` (1.0 or 1.1), outside `make signoff` for their run time (about an hour each) |
 | `make views` | GDS, LEF, Liberty and SPEF per corner, netlist, SDC, chain definition of release 1.0; `RELEASE=1.1` gives release 1.1's in build/views_eco1 |
 | `make own-checks` | after a sign-off run: shift, capture and reset simulations, clock, hold, floorplan, IR, wire-layer, output hold and clock gating figures on the routed chip |
 | `make bench-bad-input` | the review-case and output hold bench runs on RTL copies with each fault put back, which they must fail |
