@@ -74,13 +74,13 @@ r19 of release 1.1 failed on that item alone, since its bars allow no open
 item: every other check passed, the three faults were caught and the record
 check found all 16 figures of r18 again.
 
-Every own check passes on r18, among them the shift simulation through all
+Every own check passes on r18 and again on r20, among them the shift simulation through all
 eight chains with the new register in chain 5 and the shift-mode IR check,
 which the requirements name with the sign-off as the condition of done.
 CI (`.ci/run` in a clean clone with an empty `HOME`) runs the model checks,
 both releases' benches with coverage and mutants, the bench bad inputs and
 the flow through placement in two lanes; in a clean clone of commit
-9ceeb05 it ended 8 passed, 0 failed in 11 minutes.
+7558a5b on the replaced machine it ended 8 passed, 0 failed in 11 minutes.
 
 Open items:
 
