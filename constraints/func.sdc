@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] common.sdc]
 
 # CLOCKS
-create_clock -name clk_core -period 8.51 [get_ports clk_core]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name adc_clk -period 20.0 [get_ports adc_clk]
 create_clock -name spi_clk -period 100.0 [get_ports spi_sclk]
 set_clock_uncertainty -setup 0.25 [all_clocks]
@@ -33,9 +33,12 @@ set_output_delay -clock spi_clk -max 40.0 [get_ports spi_miso]
 set_output_delay -clock spi_clk -min -10.0 [get_ports spi_miso]
 
 # INTERRUPT AND TRANSMIT KEYS
-# Valid within 10 ns of the clk_core pad edge that launched them
+# Valid within 10 ns of the clk_core pad edge that launched them: the
+# maximum output delay is the period less 10 ns (-1.49 ns at 8.51 ns, -2.31
+# ns at 7.69 ns). The minimum stays at 0, since the requirement bounds only
+# the latest arrival.
 set key_outputs [get_ports {irq tx_key*}]
-set_output_delay -clock clk_core -max -1.49 $key_outputs
+set_output_delay -clock clk_core -max [format %.2f [expr {$core_period - 10.0}]] $key_outputs
 set_output_delay -clock clk_core -min 0.0 $key_outputs
 
 # ADC FRAMES INTO THE CORE
@@ -44,7 +47,7 @@ set_output_delay -clock clk_core -min 0.0 $key_outputs
 # been stable for two core cycles by then. Both are bounded to one core period
 # instead of being timed against the unrelated ADC clock.
 set frame_receivers [get_cells {u_core.u_adc_cdc.u_toggle_sync.stage_1* u_core.u_adc_cdc.frame_samples*}]
-set_max_delay 8.5 -ignore_clock_latency -from [get_clocks adc_clk] -to $frame_receivers
+set_max_delay $core_bound -ignore_clock_latency -from [get_clocks adc_clk] -to $frame_receivers
 set_false_path -hold -from [get_clocks adc_clk] -to $frame_receivers
 
 # ADC CONTROL FROM THE CORE
@@ -52,7 +55,7 @@ set_false_path -hold -from [get_clocks adc_clk] -to $frame_receivers
 # reset bit acts on the ADC reset synchronizer's clear. Both come from core
 # registers that change only on a host write.
 set adc_control_receivers [get_cells {u_core.u_adc_rx.u_gain_sync_*.stage_1* u_core.u_clock_reset.u_reset_sync_adc.stage_*}]
-set_max_delay 8.5 -ignore_clock_latency -from [get_clocks clk_core] -to $adc_control_receivers
+set_max_delay $core_bound -ignore_clock_latency -from [get_clocks clk_core] -to $adc_control_receivers
 set_false_path -hold -from [get_clocks clk_core] -to $adc_control_receivers
 
 # SPI REQUESTS INTO THE CORE
@@ -60,7 +63,7 @@ set_false_path -hold -from [get_clocks clk_core] -to $adc_control_receivers
 # address and write data are taken by a clock gate that the synchronized toggle
 # opens, and they have held for two core cycles by then.
 set request_receivers [get_cells {u_core.u_control.u_sync_request.stage_1* u_core.u_control.request_write* u_core.u_control.request_address* u_core.u_control.request_data*}]
-set_max_delay 8.5 -ignore_clock_latency -from [get_clocks spi_clk] -to $request_receivers
+set_max_delay $core_bound -ignore_clock_latency -from [get_clocks spi_clk] -to $request_receivers
 set_false_path -hold -from [get_clocks spi_clk] -to $request_receivers
 
 # CORE INTO SPI
@@ -68,7 +71,7 @@ set_false_path -hold -from [get_clocks spi_clk] -to $request_receivers
 # The read data is loaded into the MISO shift register at the 24th edge, and
 # the core has held it since before the end of the 800 ns turnaround.
 set spi_receivers [get_cells {u_core.u_spi_slave.u_sync_core_reset.stage_1* u_core.u_spi_slave.miso_shift*}]
-set_max_delay 8.5 -ignore_clock_latency -from [get_clocks clk_core] -to $spi_receivers
+set_max_delay $core_bound -ignore_clock_latency -from [get_clocks clk_core] -to $spi_receivers
 set_false_path -hold -from [get_clocks clk_core] -to $spi_receivers
 
 # SCAN PORTS
@@ -83,7 +86,7 @@ if {[llength $scan_data_pins] > 0} {
   # scan_out shows the last flop of each chain and is not read in functional
   # operation. The bound keeps its path within one core period.
   set scan_outputs [get_ports scan_out*]
-  set_max_delay 8.5 -ignore_clock_latency -to $scan_outputs
+  set_max_delay $core_bound -ignore_clock_latency -to $scan_outputs
   set_false_path -hold -to $scan_outputs
 
   # With scan_en held low every scan flop takes D and ignores its scan input
@@ -92,7 +95,7 @@ if {[llength $scan_data_pins] > 0} {
   # so every scan input keeps only a bound of one core period. The proof that
   # no SCD path is functional is the equivalence check of the scan-inserted
   # netlist with the RTL, with scan_en held at 0.
-  set_max_delay 8.5 -ignore_clock_latency -to $scan_data_pins
+  set_max_delay $core_bound -ignore_clock_latency -to $scan_data_pins
   set_false_path -hold -to $scan_data_pins
 }
 

@@ -26,12 +26,12 @@ set_output_delay -clock scan_clk -min -2.0 $scan_outputs
 # stopped, so they have no budget against scan_clk. The bound keeps their
 # paths within one core period.
 set functional_inputs [get_ports {adc_data* spi_mosi}]
-set_max_delay 8.5 -ignore_clock_latency -from $functional_inputs
+set_max_delay $core_bound -ignore_clock_latency -from $functional_inputs
 set_false_path -hold -from $functional_inputs
 
 # The tester compares the functional outputs only at the end of a pattern, so
 # they have no budget against scan_clk either. Group B launches irq and the
 # keys on the falling edge, half a period after the scan outputs change.
 set functional_outputs [get_ports {adc_cnv adc_gain* spi_miso irq tx_key*}]
-set_max_delay 8.5 -ignore_clock_latency -to $functional_outputs
+set_max_delay $core_bound -ignore_clock_latency -to $functional_outputs
 set_false_path -hold -to $functional_outputs
