@@ -89,6 +89,7 @@ spi-output-hold:
 # stop the floorplan check, and a SPEF without one clock tree net the clock
 # check.
 BAD_DIR := $(CHECKS_DIR)/bad_input
+CLOCK_BAD_NET ?= clknet_0__00574_
 expect_fail = if $(1) > $(BAD_DIR)/$(2).log 2>&1; then echo "$(2): passed a bad input"; exit 1; fi; \
   grep -E -q '$(3)' $(BAD_DIR)/$(2).log || { echo "$(2): failed without the expected row"; tail -5 $(BAD_DIR)/$(2).log; exit 1; }; \
   echo "$(2): FAIL as expected"
@@ -106,7 +107,7 @@ checks-bad-input:
 	@{ cat $(SCAN_CHAINS); echo "chain 8 scan_in_8"; } > $(BAD_DIR)/scan_chains_cut.txt
 	@$(call expect_fail,CHECK_DB=$(FLOORPLAN_DB) SCAN_CHAINS=$(BAD_DIR)/scan_chains_cut.txt $(CHECK_PNR) scripts/check_floorplan.tcl,floorplan_unparsed,unparsed line)
 	@test -f "$(SPEF_SLOW)" -a -f "$(SPEF_FAST)" || { echo "checks-bad-input: give SPEF_SLOW and SPEF_FAST"; exit 1; }
-	@python3 tests/cases/bad_layout/spef_drop_net.py $(SPEF_SLOW) clknet_0__00574_ $(BAD_DIR)/clock_net_left_out.spef
+	@python3 tests/cases/bad_layout/spef_drop_net.py $(SPEF_SLOW) $(CLOCK_BAD_NET) $(BAD_DIR)/clock_net_left_out.spef
 	@$(call expect_fail,CHECK_DB=$(CLOCK_DB) MODE=func SDC=constraints/func.sdc SPEF_SLOW=$(BAD_DIR)/clock_net_left_out.spef SPEF_FAST=$(SPEF_FAST) \
 	  $(CHECK_PNR) scripts/check_clocks.tcl,clocks_spef,clock net .* has no parasitics)
 	@$(call expect_fail,CHECK_DB=$(IR_DB) SDC=constraints/shift.sdc WORKLOAD=bad OUT_DIR=$(BAD_DIR) DEFAULT_ACTIVITY=4.0 $(CHECK_PNR) scripts/check_ir.tcl,ir,^VDD .*FAIL)

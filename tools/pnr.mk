@@ -46,10 +46,12 @@ STAGE_INPUTS_2_macros = $(BUILD_DIR)/1_floorplan.odb $(FLOW_COMMON) flow/macros.
 STAGE_INPUTS_3_scan = $(BUILD_DIR)/2_macros.odb $(SDC) $(FLOW_COMMON) flow/scan.tcl $(wildcard flow/scan_*.tcl)
 STAGE_INPUTS_4_pdn = $(BUILD_DIR)/3_scan.odb $(FLOW_COMMON) flow/pdn.tcl
 STAGE_INPUTS_5_place = $(BUILD_DIR)/4_pdn.odb $(SDC) $(FLOW_COMMON) flow/place.tcl $(wildcard flow/scan_*.tcl)
-STAGE_INPUTS_6_cts = $(BUILD_DIR)/5_place.odb $(SDC) $(MODE_SDC) $(FLOW_COMMON) flow/cts.tcl flow/clock_balance.tcl flow/modes.tcl
+STAGE_INPUTS_6_cts = $(BUILD_DIR)/5_place.odb $(SDC) $(MODE_SDC) $(FLOW_COMMON) flow/cts.tcl flow/clock_balance.tcl flow/modes.tcl \
+  $(if $(SRAM_CLOCK_EARLY_NS),flow/sram_clock.tcl flow/sram_latency.tcl)
 STAGE_INPUTS_7_route = $(BUILD_DIR)/6_cts.odb $(SDC) $(MODE_SDC) $(FLOW_COMMON) flow/route.tcl flow/modes.tcl
 STAGE_INPUTS_7_eco = $(BUILD_DIR)/7_route.odb $(BUILD_DIR)/7_route.def $(BUILD_DIR)/7_route_slow.spef $(BUILD_DIR)/7_route_fast.spef \
-  $(SDC) $(MODE_SDC) $(FLOW_COMMON) flow/eco.tcl flow/timing_report.tcl flow/modes.tcl
+  $(SDC) $(MODE_SDC) $(FLOW_COMMON) flow/eco.tcl flow/timing_report.tcl flow/modes.tcl \
+  $(if $(SRAM_CLOCK_EARLY_NS),flow/sram_clock_trim.tcl flow/sram_latency.tcl)
 STAGE_INPUTS_8_final = $(BUILD_DIR)/7_eco.odb $(SDC) $(FLOW_COMMON) flow/finish.tcl
 
 $(foreach stage,$(LAYOUT_STAGES),$(eval $(BUILD_DIR)/$(stage).sha256: $(STAGE_INPUTS_$(stage))))
@@ -57,10 +59,13 @@ $(foreach stage,$(LAYOUT_STAGES),$(eval $(BUILD_DIR)/$(stage).sha256: $(STAGE_IN
 STAGE_SETTINGS_3_scan = SCAN=$(SCAN)
 STAGE_ENV_7_eco = SPEF_SLOW=$(abspath $(BUILD_DIR))/7_route_slow.spef SPEF_FAST=$(abspath $(BUILD_DIR))/7_route_fast.spef
 STAGE_SETTINGS_5_place = SCAN=$(SCAN)
+STAGE_SETTINGS_6_cts = $(if $(SRAM_CLOCK_EARLY_NS),SRAM_CLOCK_EARLY_NS=$(SRAM_CLOCK_EARLY_NS))
+STAGE_SETTINGS_7_eco = $(STAGE_SETTINGS_6_cts)
 
 $(BUILD_DIR)/%.sha256: FORCE
 	@mkdir -p $(@D)
-	@{ laypnr -version; echo "$(STAGE_SETTINGS_$*)"; sha256sum $(STAGE_INPUTS_$*); } > $@.new
+	@{ laypnr -version; echo "$(STAGE_SETTINGS_$*)$(if $(PERIOD_SETTINGS), $(PERIOD_SETTINGS))"; \
+	   sha256sum $(STAGE_INPUTS_$*); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # STAGES

@@ -32,7 +32,7 @@ synth-check-inputs:
 # but unchanged file does not start a new synthesis.
 $(SYNTH_RUN)/inputs.sha256: synth-check-inputs FORCE
 	@mkdir -p $(@D)
-	@{ gatesyn --version; echo "TAPS=$(TAPS)"; \
+	@{ gatesyn --version; echo "TAPS=$(TAPS)$(if $(PERIOD_SETTINGS), $(PERIOD_SETTINGS))"; \
 	   sha256sum tools/synth.tcl $(SYNTH_SDC) $(SYNTH_FILES) $(SYNTH_LIBERTY) $(SYNTH_MACRO_LIBERTY); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
