@@ -6,13 +6,34 @@ THREADS ?= 8
 ECO1_DIR := build/eco1
 ECO1_SRC := $(ECO1_DIR)/src
 
+# CORE PERIOD
+# Empty for the 117.5 MHz part, whose constraints hold its own period. The
+# 130 MHz grade gives 7.69 for both, and every recipe of its runs then reads
+# them from the environment, as the constraints do. Stage stamps record them.
+CORE_PERIOD_NS ?=
+CORE_BOUND_NS ?=
+PERIOD_SETTINGS := $(if $(CORE_PERIOD_NS),CORE_PERIOD_NS=$(CORE_PERIOD_NS) CORE_BOUND_NS=$(CORE_BOUND_NS))
+ifneq ($(CORE_PERIOD_NS),)
+export CORE_PERIOD_NS CORE_BOUND_NS
+endif
+
+# EARLY SRAM CLOCK
+# The offset by which the clock tree stage clocks each SRAM ahead of its
+# capture registers, empty where the tree leaves the SRAMs as built.
+SRAM_CLOCK_EARLY_NS ?=
+ifneq ($(SRAM_CLOCK_EARLY_NS),)
+export SRAM_CLOCK_EARLY_NS
+endif
+
 include tools/synth.mk
 include tools/equivalence.mk
 include tools/pnr.mk
 include tools/checks.mk
+include tools/sram_clock.mk
 include tools/shift_sim.mk
 include tools/reset_sim.mk
 include tools/eco.mk
+include tools/grade.mk
 
 SIGNOFF_CONFIG := signoff/usbl_chip.toml
 SIGNOFF_OUT ?= build/signoff
@@ -101,7 +122,7 @@ own-checks: gds
 	  SPEF_TYPICAL=$(SIGNOFF_SPEF)/typ_1p20V_25C.spef
 
 signoff: gds
-	$(MAKE) signoff-run own-checks timing-report eco1-signoff -k
+	$(MAKE) signoff-run own-checks timing-report eco1-signoff g130-signoff -k
 
 # WIRE LAYERS
 # Sign-off's top_layer item also counts the pad cells' and bond pads' own
@@ -134,7 +155,7 @@ power-sources: $(BUILD_DIR)/4_pdn.odb
 # RELEASE=1.1 gives release 1.1's, from the ECO's layout (eco1-views).
 RELEASE ?= 1.0
 VIEWS_DIR ?= build/views
-.PHONY: views-1.0 views-1.1
+.PHONY: views-1.0 views-1.1 views-1.2
 views: views-$(RELEASE)
 
 views-1.1: eco1-views
@@ -252,16 +273,20 @@ eco1-bench: eco1-sources
 # release 1.0 and for release 1.1 on its patched RTL, the bench bad inputs,
 # the flow through global placement with the early sign-off and the
 # floorplan check, and the equivalence of that placed netlist with the RTL.
+# The 130 MHz grade adds its bench, placed flow, early sign-off and
+# equivalence.
 # CI does not build release 1.1's layout, which starts from release 1.0's
 # final database.
 CI_DIR := build/ci
-CI_STEPS := ci-model ci-bench ci-eco1-bench ci-bench-bad-input ci-place ci-early ci-floorplan ci-equivalence
+CI_STEPS := ci-model ci-bench ci-eco1-bench ci-bench-bad-input ci-place ci-early ci-floorplan ci-equivalence \
+  ci-g130-bench ci-g130-place ci-g130-early ci-g130-equivalence
 CI_RUNS := $(addprefix run-,$(CI_STEPS))
 .PHONY: $(CI_STEPS) $(CI_RUNS)
 
 # LANES
-# Two lanes share the 15 cores: the release 1.0 bench on 7, and every other
-# step in turn on THREADS (8), the bad inputs as four builds of two threads.
+# Two lanes share the 15 cores: the release 1.0 bench on 7 and then the
+# 130 MHz grade's steps, and every other step in turn on THREADS (8), the
+# bad inputs as four builds of two threads.
 # Each step prints its log when it ends, then its result and times. A step
 # that did not pass counts as failed.
 CI_BENCH_CORES := 7
@@ -286,6 +311,10 @@ run-ci-place: run-ci-bench-bad-input
 run-ci-early: run-ci-place
 run-ci-floorplan: run-ci-early
 run-ci-equivalence: run-ci-floorplan
+run-ci-g130-bench: run-ci-bench
+run-ci-g130-place: run-ci-g130-bench
+run-ci-g130-early: run-ci-g130-place
+run-ci-g130-equivalence: run-ci-g130-early
 
 # STEPS
 ci-model: model-test cases-check
@@ -310,6 +339,19 @@ ci-early: $(BUILD_DIR)/5_place.def
 ci-floorplan: check-floorplan
 
 ci-equivalence: equivalence-placed
+
+# The 130 MHz grade: its lock check and its bench at 7.69 ns, its flow
+# through global placement with the early sign-off, and the equivalence of
+# that placed netlist with release 1.1's RTL.
+ci-g130-bench: eco1-sources
+	signoff run $(G130_CONFIG) -j $(CI_BENCH_CORES) --only lock,design,bench --out $(CI_DIR)/signoff_g130_bench
+
+ci-g130-place: g130-place
+
+ci-g130-early:
+	$(MAKE) --no-print-directory g130-early G130_EARLY_OUT=$(CI_DIR)/signoff_g130_early
+
+ci-g130-equivalence: g130-equivalence-placed
 
 $(BUILD_DIR)/5_place.v: $(BUILD_DIR)/5_place.odb
 	echo 'read_db $(abspath $<); write_verilog -remove_cells {sg13g2_Filler200 sg13g2_Filler400 sg13g2_Filler1000 sg13g2_Filler2000 sg13g2_Filler4000 sg13g2_Filler10000 sg13g2_Corner bondpad_70x70} $(abspath $@)' > $(BUILD_DIR)/5_place_v.tcl

@@ -31,6 +31,12 @@ foreach region [$block getRegions] {
 # both modes. It loads the functional, shift and capture modes.
 source [file dirname [info script]]/clock_balance.tcl
 
+# EARLY SRAM CLOCK
+# Only where the core period asks for it (the 130 MHz grade)
+if {[info exists ::env(SRAM_CLOCK_EARLY_NS)] && $::env(SRAM_CLOCK_EARLY_NS) ne ""} {
+  source [file dirname [info script]]/sram_clock.tcl
+}
+
 # TIMING REPAIR
 # Setup and hold are repaired in all three modes at both corners. Hold keeps
 # 0.1 ns of margin, which the SRAM inputs need at the fast corner, and in

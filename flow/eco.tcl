@@ -45,6 +45,13 @@ foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 
+# SRAM CLOCK TRIM
+# Only where the clock tree stage clocked the SRAMs early (the 130 MHz grade)
+if {[info exists ::env(SRAM_CLOCK_EARLY_NS)] && $::env(SRAM_CLOCK_EARLY_NS) ne ""} {
+  source [file dirname [info script]]/sram_clock_trim.tcl
+  lassign [report_scene_slack trimmed] worst_setup worst_hold
+}
+
 # REPAIR
 # Slew and capacitance are repaired first, on the extracted wires, then
 # setup and hold if either is below its margin.
