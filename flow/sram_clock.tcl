@@ -3,10 +3,14 @@
 # taken from higher up its tree, through a buffer of its own, until it is
 # reached 0.3 to 0.5 ns before its capture registers at the slow corner. The
 # SRAM inputs have the slack to give. Offsets are from the capture registers'
-# mean latency. SRAM_CLOCK_EARLY_NS is the offset aimed at.
+# mean latency. SRAM_CLOCK_EARLY_NS is the offset aimed at here. It lies at
+# the top of the plan's window, since the routed branches move an SRAM by up
+# to 0.1 ns either way against the estimate, and the ECO stage can only bring
+# an SRAM later, by delay cells after its branch's tail on the extracted
+# wires (sram_clock_trim.tcl).
 set sram_early_target $::env(SRAM_CLOCK_EARLY_NS)
-set sram_early_min 0.3
-set sram_early_max 0.5
+set sram_early_min [expr {$sram_early_target - 0.07}]
+set sram_early_max [expr {$sram_early_target + 0.1}]
 set_mode func
 
 source [file dirname [info script]]/sram_latency.tcl
@@ -51,9 +55,12 @@ foreach macro $macros {
   set original_net [get_full_name [get_nets -of_objects $clock_pin]]
 
   # BRANCH
-  # From the leaf net upwards, the first tree net whose buffer, with the new
-  # buffer after it, reaches the macro early enough
+  # From the leaf net upwards, the first tree net that reaches the macro early
+  # enough through a head buffer beside the tree's buffer, which drives the
+  # long wire, and a tail buffer beside the macro. A later trim then changes
+  # only the short net from the tail to the macro.
   set chosen {}
+  set side [clock_pin_side $macro]
   foreach level [tree_nets $clock_pin] {
     lassign $level net_name driver latency
     if {$capture - $latency < $sram_early_target} {
@@ -62,17 +69,21 @@ foreach macro $macros {
     incr branch_count
     move_clock_pin $macro $net_name
     set location [[$block findInst $driver] getLocation]
-    set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [list $clock_pin] \
+    set head [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [list $clock_pin] \
       -location [list [expr {double([lindex $location 0]) / $microns}] [expr {double([lindex $location 1]) / $microns}]] \
+      -buffer_name sram_clock_$branch_count -net_name sram_clock_$branch_count]
+    incr branch_count
+    set tail [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [list $clock_pin] -location $side \
       -buffer_name sram_clock_$branch_count -net_name sram_clock_$branch_count]
     estimate_parasitics -placement
     set offset [expr {[capture_mean $macro] - [core_latency $clock_pin]}]
     if {$offset >= $sram_early_min} {
-      set chosen [list $net_name $buffer $offset]
-      lappend sram_buffers [get_name $buffer]
+      set chosen [list $net_name $head $offset $tail]
+      lappend sram_buffers [get_name $head] [get_name $tail]
       break
     }
-    remove_buffers [get_name $buffer]
+    remove_buffers [get_name $tail]
+    remove_buffers [get_name $head]
     move_clock_pin $macro $original_net
     estimate_parasitics -placement
   }
@@ -83,16 +94,16 @@ foreach macro $macros {
   lappend moved_from $original_net
 
   # DELAY
-  # A branch that comes too early takes delay buffers ahead of the macro
+  # A branch that comes too early takes delay buffers ahead of its tail, so
+  # that the tail still drives the macro and any cell that a trim adds.
   set offset [lindex $chosen 2]
+  set tail_input [get_pins [get_name [lindex $chosen 3]]/A]
   set delay_cells {sg13g2_buf_1 sg13g2_dlygate4sd1_1}
   for {set step 0} {$offset > $sram_early_max && $step < 8} {incr step} {
     set kept 0
     foreach cell $delay_cells {
       incr branch_count
-      set pin_box [[[$block findInst $macro] findITerm A_CLK] getBBox]
-      set delay [insert_buffer -buffer_cell $cell -load_pins [list $clock_pin] \
-        -location [list [expr {double([$pin_box xCenter]) / $microns}] [expr {double([$pin_box yMin]) / $microns - 2.0}]] \
+      set delay [insert_buffer -buffer_cell $cell -load_pins [list $tail_input] -location $side \
         -buffer_name sram_clock_$branch_count -net_name sram_clock_$branch_count]
       estimate_parasitics -placement
       set trial [expr {[capture_mean $macro] - [core_latency $clock_pin]}]

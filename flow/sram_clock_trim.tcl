@@ -1,45 +1,75 @@
 # SRAM CLOCK TRIM
-# The clock tree stage sets each SRAM's offset on estimated wires, and the
-# routed branches come out faster than estimated, by up to 0.15 ns on the
-# long ones. On the extracted wires, an SRAM more than 0.47 ns ahead of its
-# capture registers takes delay cells before its A_CLK, chosen to land
-# nearest 0.4 ns. The new cells' wires are short and go unannotated until
-# the final extraction.
+# The routed branches move an SRAM by up to 0.1 ns either way against the
+# clock tree stage's estimate. On the extracted wires, an SRAM too far ahead
+# takes delay cells between its branch's tail buffer and its A_CLK, so that
+# only that short net is routed again; a cell ahead of the tail would
+# reroute the long wire and move the SRAM as much again. Too far is over
+# 0.4 ns ahead of its capture registers, or more than 0.66 ns ahead of the
+# latest register of its clock, since the clock check counts the SRAMs'
+# clock pins with the registers' and allows 0.7 ns of skew. Each cell is
+# chosen to land nearest the middle between that bound and 0.34 ns. Only
+# buffers of drive 2 and up are used: a weaker cell or a delay cell driving
+# the pin read up to 0.08 ns faster on estimated wires than once routed.
+# Strong buffers still land 0.01 to 0.05 ns later than expected, so the
+# aim keeps 0.04 ns above the window's 0.3 ns.
 source [file dirname [info script]]/sram_latency.tcl
-set trim_target 0.4
-set trim_max 0.47
-set trim_min 0.3
+set trim_limit 0.4
+set skew_limit 0.66
+set trim_min 0.34
 set trim_count 0
 set_mode func
+
+set latest [latest_register_latency]
+puts [format "sram clock trim: latest register clock latency %.3f ns" $latest]
+
+# The new cells' nets have no extracted parasitics, and the wire they cut
+# keeps its extracted network without their input pin, which read a weak
+# tail's delay 0.2 ns short. So each cell is judged by the change it makes
+# on estimated wires, added to the extracted offset, and the extraction is
+# read again afterwards for the repairs.
+set extracted [dict create]
+foreach macro [sram_macros] {
+  dict set extracted $macro [sram_offset $macro]
+}
+estimate_parasitics -placement
+
 foreach macro [sram_macros] {
   set clock_pin [get_pins $macro/A_CLK]
-  set offset [sram_offset $macro]
+  set capture [capture_mean $macro]
+  set bound [expr {min($trim_limit, $capture - ($latest - $skew_limit))}]
+  set target [expr {($trim_min + $bound) / 2.0}]
+  set offset [dict get $extracted $macro]
+  set estimate [sram_offset $macro]
   set before $offset
-  set pin_box [[[$block findInst $macro] findITerm A_CLK] getBBox]
-  set location [list [expr {double([$pin_box xCenter]) / [$block getDbUnitsPerMicron]}] \
-    [expr {double([$pin_box yMin]) / [$block getDbUnitsPerMicron] - 2.0}]]
-  for {set step 0} {$offset > $trim_max && $step < 4} {incr step} {
+
+  lassign [clock_pin_side $macro] x y
+  for {set step 0} {$offset > $bound && $step < 10} {incr step} {
     set best {}
-    foreach cell {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1} {
+    foreach cell {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2} {
       incr trim_count
       set name sram_clock_trim_$trim_count
-      set buffer [insert_buffer -buffer_cell $cell -load_pins [list $clock_pin] -location $location \
+      set buffer [insert_buffer -buffer_cell $cell -load_pins [list $clock_pin] -location [list $x $y] \
         -buffer_name $name -net_name $name]
-      set trial [sram_offset $macro]
+      estimate_parasitics -placement
+      set trial_estimate [sram_offset $macro]
+      set trial [expr {$offset + $trial_estimate - $estimate}]
       remove_buffers [get_name $buffer]
-      if {$trial >= $trim_min && ([llength $best] == 0 || abs($trial - $trim_target) < abs([lindex $best 1] - $trim_target))} {
-        set best [list $cell $trial]
+      if {$trial >= $trim_min && ([llength $best] == 0 || abs($trial - $target) < abs([lindex $best 1] - $target))} {
+        set best [list $cell $trial $trial_estimate]
       }
     }
+    estimate_parasitics -placement
     if {[llength $best] == 0} {
       break
     }
     incr trim_count
     set name sram_clock_trim_$trim_count
-    set buffer [insert_buffer -buffer_cell [lindex $best 0] -load_pins [list $clock_pin] -location $location \
+    set buffer [insert_buffer -buffer_cell [lindex $best 0] -load_pins [list $clock_pin] -location [list $x $y] \
       -buffer_name $name -net_name $name]
     set_dont_touch $buffer
-    set offset [sram_offset $macro]
+    estimate_parasitics -placement
+    lassign $best cell offset estimate
   }
-  puts [format "sram clock trim %s: offset %.3f before, %.3f after" $macro $before $offset]
+  puts [format "sram clock trim %s: offset %.3f before, %.3f expected after, bound %.3f" $macro $before $offset $bound]
 }
+read_corner_spefs $::env(SPEF_SLOW) $::env(SPEF_FAST)

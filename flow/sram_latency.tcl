@@ -55,3 +55,33 @@ proc sram_macros {} {
   }
   return [lsort $macros]
 }
+
+# A place for a clock cell beside the macro's clock pin, outside its halo on
+# the edge that holds the pin
+proc clock_pin_side {macro} {
+  set block [ord::get_db_block]
+  set microns [$block getDbUnitsPerMicron]
+  set inst [$block findInst $macro]
+  set pin_box [[$inst findITerm A_CLK] getBBox]
+  set macro_box [$inst getBBox]
+  set x [expr {double([$pin_box xCenter]) / $microns}]
+  if {[$pin_box yMin] - [$macro_box yMin] < [$macro_box yMax] - [$pin_box yMax]} {
+    return [list $x [expr {double([$macro_box yMin]) / $microns - 8.0}]]
+  }
+  return [list $x [expr {double([$macro_box yMax]) / $microns + 8.0}]]
+}
+
+# The latest clock latency of a register other than the SRAMs
+proc latest_register_latency {} {
+  set latest 0.0
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    with_output_to_variable text {report_arrival -scene func_slow -digits 4 $pin}
+    if {[regexp {\(clk_core \^\) r \S+:(\S+) f} $text -> arrival] && $arrival ne "---"} {
+      set latest [expr {max($latest, $arrival)}]
+    }
+  }
+  return [expr {$latest - [sram_arrival [get_ports clk_core]]}]
+}
