@@ -712,14 +712,16 @@ HOSTWRITE_PHASES = [20, 70, 120, 170]
 HOSTWRITE_ELEMENT = 3
 HOSTWRITE_FIRST_CHIP = 3
 # Sweep of the low-word write's issue time after the start of ADC frame n - 10,
-# where n completes the target's chip. A coarse sweep (11.0 to 14.9 us in steps
-# of 100 ns) on the RTL saw the outcome turn from before the job to after it
-# between 13.8 and 13.9 us; this sweep steps by 8 ns, under one core cycle,
-# from 13.75 us to past the job's end. The bench's verdict fails if the turn
-# moves out of the sweep.
-PROBE_FIRST_NS = 13750
-PROBE_STEP_NS = 8
-PROBE_COUNT = 48
+# where n completes the target's chip. The turn from before the job to after
+# it follows the core clock, since the job is about 1,000 core cycles into
+# that time: coarse sweeps on the RTL saw it between 13.8 and 13.9 us at
+# 8.51 ns (117.5 MHz) and between 13.04 and 13.10 us at 7.69 ns (130 MHz).
+# One run of 7 ns steps, under one core cycle at either clock, crosses each
+# turn, and coarser steps carry the sweep past the slower part's job. The
+# bench's verdict fails if the turn moves out of the sweep.
+PROBE_SWEEPS = [(13000, 7, 20), (13800, 7, 20), (13960, 25, 8)]
+PROBE_DELAYS_NS = [first + step * index for first, step, count in PROBE_SWEEPS for index in range(count)]
+PROBE_COUNT = len(PROBE_DELAYS_NS)
 PROBE_SPAN_NS = int((2 * m.TAPS + 8) * 8.51) + 1
 
 
@@ -794,7 +796,7 @@ def hostwrite_case():
             raise ValueError("probe %d: chip sum (%d, %d) would not tell before from after" % (index, y_i, y_q))
         written = m.pack(int(rng.integers(-2 ** 24, 2 ** 24)), int(rng.integers(-2 ** 24, 2 ** 24)))
         probes.append((n, history_address(c, m.PROMPT), written, saturate_pair(written, y_i, y_q),
-                       PROBE_FIRST_NS + PROBE_STEP_NS * index, c))
+                       PROBE_DELAYS_NS[index], c))
     off_issue = quiet_frame(phases, probes[-1][0] + 30)
     script.events.append((off_issue + LANDING, m.TRACK_EN, 0))
     frames = bench_frames(frames, off_issue)
