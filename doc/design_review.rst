@@ -3,7 +3,9 @@ Design review
 
 Two reviews of the specification against the requirements found the failing
 cases below, the first before design work and the second on the
-specification's second version. Each row gives a failing case, its
+specification's second version. Release 1.1 and the 130 MHz grade had
+reviews of their own. The ids start again in each section, so the 130 MHz
+grade's rows are cited as grade review S1 to S5. Each row gives a failing case, its
 severity, the fix or the reason for none, and the test or run that covers
 it. Bench runs are named by their plusargs (``test=NAME``).
 
@@ -175,8 +177,9 @@ netlist and the bench runs on the RTL and on its routed netlist, and passed.
        unit and the loop engine are idle, so the write lands wholly before
        or after the accumulation.
      - Bench ``test=hostwrite``, part two: 48 writes of a prompt-tap entry,
-       their low words issued in 8 ns steps (under one core cycle) across
-       the job that accumulates it. Every read-back is the written value or
+       their low words issued in 7 ns steps (under one core cycle at either
+       part's clock) across the job that accumulates it, around its turn at
+       117.5 MHz and at 130 MHz. Every read-back is the written value or
        it plus the chip sum, and the sweep must see both and reach 205 ns
        past the last write before its job. Fails where the host may start during
        a job (``make bench-bad-host-during-job``).
@@ -292,3 +295,102 @@ below. Run r14 is the ECO's layout and sign-off.
      - ``make eco1-crosstalk`` (driver, slew and slew-repair trial before
        and after), ``make eco1-paths`` and ``make eco1-timing-report``,
        sign-off ``slack``; run r17.
+
+130 MHz grade review
+--------------------
+
+The plan of the 130 MHz grade (specification, section Speed grade at
+130 MHz) had a review of its own against the rest of the specification and
+the requirements. The specification, the Interface document and the
+Integration notes were fixed as given below. The grade's runs are recorded
+under runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Key offsets and widths are core cycles, and ``REVISION`` reads
+       0x00010001 on both parts. Host software written for 117.5 MHz
+       writes 117,500 cycles for 1.000 ms, which the faster part clocked
+       at 130 MHz keys at 0.904 ms.
+     - high as reported, no fault on analysis
+     - No register change. The core clock comes from the board through the
+       ``clk_core`` pad, and the 130 MHz part also runs at 117.5 MHz, so
+       the board's clock sets the key timing, not the part. The Interface
+       document states that every count is in cycles of the clock at the
+       ``clk_core`` pad, and the Integration notes give the conversion for
+       each clock.
+     - The locked bench's key timing run (``test=status``) at 7.69 ns,
+       which takes its period from the grade's design description and
+       checks the key offsets and widths in cycles of that clock, in CI's
+       grade bench step and the grade's sign-off run (r25) and release run
+       (r24).
+   * - S2
+     - A bench written for 8.51 ns would clock the 130 MHz netlist at
+       117.5 MHz ratios (117.5 instead of 130 core cycles a frame, 11.75
+       instead of 13 an SPI bit), and its workload would give 117.5 MHz
+       activity to the power and IR checks.
+     - high
+     - The grade's design description gives ``clk_core`` 7.69 ns, which
+       the sign-off passes to the bench as its period, so every run and
+       the workload use the grade's clock ratios. The frame watchdog
+       (160 cycles) stays above the 130 cycles of a frame.
+     - The locked bench's 12 runs and the workload at 7.69 ns, in CI's
+       grade bench step and the grade's sign-off run (r25) and release run
+       (r24). The host write case's probe sweep was first calibrated at
+       8.51 ns alone, and at 7.69 ns every probe fell after the job, so its
+       sweep now crosses the job at both clocks (doc/verification.rst,
+       Release 1.2).
+   * - S3
+     - One output delay of -2.31 ns on ``irq`` and ``tx_key`` would also
+       set their minimum, so at the fast corner the outputs would have to
+       hold until 2.36 ns after the pad edge, which the requirement does
+       not ask and a fast clock tree could miss.
+     - low
+     - Only the maximum output delay becomes -2.31 ns. The minimum stays
+       at 0, since the requirement bounds only the latest arrival. The
+       timer warns that the minimum lies above the maximum and takes both
+       as given.
+     - Sign-off output budgets and output hold of ``irq`` and ``tx_key``
+       at the fast corner, in the grade's sign-off run (r25).
+   * - S4
+     - An SRAM enable setup of at most 0.85 ns and an address setup of
+       -0.2 ns or less, as first budgeted, are below the slow Liberty's
+       0.97 ns on ``A_MEN`` and ``A_WEN`` (falling) and -0.07 ns on the
+       address. With a 0.5 ns early SRAM clock an enable path loses
+       1.47 ns, and the sample buffers' address crosses about 1.2 mm from
+       the correlator.
+     - low
+     - Figures corrected from the Liberty. Every SRAM input is budgeted
+       with the early offset plus 0.97 ns, which leaves the sample-buffer
+       address about 5.3 ns for its logic and wire.
+     - SRAM clock report (``make g130-sram-clock-report``), each macro's
+       clock latency against its capture and launch registers, and
+       sign-off setup on the SRAM inputs in the grade's sign-off run (runs
+       r22 and r25).
+   * - S5
+     - The plan carried release 1.1's shift power forward, but a faster
+       synthesis may grow the cells by about 10% within the 53 +- 2%
+       utilization of the fixed outline, and shift power grows with them.
+       The functional drop was also compared with 24 mV instead of the
+       19.2 mV allowed at the workload's own power.
+     - low
+     - Both workloads are simulated and their IR drop is checked again on
+       the grade's layout. The specification states the cell-area ceiling
+       of 0.979 mm2 and compares each drop with the limit at the same
+       power.
+     - Shift simulation and both IR checks on the grade's layout, and the
+       floorplan check's utilization row (``make g130-own-checks``, runs
+       r22 and r25).
+
+The review found no fault in the SRAM read budget with the early clock,
+SRAM output hold at the fast corner, the SPI turnaround (104 cycles), the
+chip period (26,008 cycles at 7.69 ns), the 312-frame window before a
+completed chip is overwritten, or the shift, capture and lockup-latch
+timing, which do not depend on the core period.

@@ -353,6 +353,76 @@ r18 and r20), and in run r21 also the kit's extra DRC rules and the strict
 antenna deck (``make extra-rules strict-antenna RELEASE=1.1``), with no
 marker outside the pad cells.
 
+Release 1.2: 130 MHz grade
+--------------------------
+
+``usbl_chip_130`` is release 1.1's function, laid out anew for a core clock
+of up to 130 MHz (7.69 ns). Its die, outline, pad ring, bond pads and pin
+order are release 1.1's, and the sign-off's frozen check holds its ports,
+pins, pin order and outline to release 1.1's final DEF. The part is
+therefore pin-compatible with the 117.5 MHz part and takes its place on the
+same board, with the same supplies, pads, board driver and 5 pF loads. Its
+registers are release 1.1's, and ``REVISION`` reads 0x00010001 on both
+parts.
+
+The part runs at any core clock up to 130 MHz, 117.5 MHz included. The ADC
+clock, the SPI clock, test mode and every port budget are as given above,
+and ``irq`` and ``tx_key`` are still valid within 10 ns of the ``clk_core``
+edge. Every count in core cycles follows the board's clock (Interface
+document, section Transmit keys). A setting in cycles is the time multiplied
+by the clock frequency:
+
+========================================  ==============  ==============
+count                                     117.5 MHz       130 MHz
+========================================  ==============  ==============
+one core cycle                            8.51 ns         7.69 ns
+key offset or width of 1.000 ms           117,500 cycles  130,000 cycles
+end of the 24-bit key counter             142.8 ms        129.1 ms
+soft reset, 16 cycles                     136 ns          123 ns
+SPI turnaround, 800 ns                    94 cycles       104 cycles
+ADC frame, 1 us                           117.5 cycles    130 cycles
+frame watchdog, 160 cycles                1.36 us         1.23 us
+chip period, 200 us                       23,500 cycles   26,000 cycles
+shortest ``sync_in`` level, 2 cycles      17.0 ns         15.4 ns
+========================================  ==============  ==============
+
+Software written for 117.5 MHz that writes 117,500 cycles for 1.000 ms
+therefore keys at 0.904 ms on a board that clocks the part at 130 MHz. The
+frame watchdog stays above a frame at either clock, so it does not fire
+while the ADC runs.
+
+The grade has its own scan insertion and placement, so its chains differ
+from release 1.1's, and patterns made for release 1.1 do not fit it. Its
+chain definition follows the format of section Scan chain definition.
+
+``make views RELEASE=1.2`` writes the grade's hand-off views into
+``build/views_130``, from its layout in ``build/g130/layout``, with the
+scripts of release 1.0 and each corner's timing in a session of its own. The
+set is release 1.0's:
+
+=========================================  ==========================================
+view                                       content
+=========================================  ==========================================
+layout                                     GDS with seal ring and fill, final DEF
+netlist                                    the scan-inserted netlist, no fill or pad filler
+scan chain definition                      the grade's own chains
+abstract                                   LEF of the chip
+timing model per corner                    Liberty, slow, typical and fast
+parasitics per corner                      SPEF, slow, typical and fast
+constraints per mode                       ``func.sdc``, ``shift.sdc``, ``capture.sdc``
+                                           and the files they read
+=========================================  ==========================================
+
+The SDC files are the 117.5 MHz part's, which take the core period and the
+bound of one core period from ``CORE_PERIOD_NS`` and ``CORE_BOUND_NS`` in
+the environment. The grade's flow and sign-off set both to 7.69. In the
+grade's views, ``common.sdc`` carries 7.69 ns as the default of both, so
+the views read right without the environment.
+
+The grade's measured figures and sign-off result are given in the README,
+section Release 1.2, with the run that made each, and in the run records
+under runs/.
+
 Open items
 ----------
 

@@ -11,7 +11,7 @@ Ports
 ==============  ====  =========  =================================================
 port            dir   clock      function
 ==============  ====  =========  =================================================
-clk_core        in    own        core clock, 117.5 MHz (8.51 ns), scan clock in test mode
+clk_core        in    own        core clock, 117.5 MHz (8.51 ns), up to 130 MHz (7.69 ns) on the 130 MHz part, scan clock in test mode
 rst_n           in    async      chip reset, active low
 test_mode       in    static     1 selects the scan clocks and bypasses reset synchronizers
 scan_en         in    clk_core   scan shift enable
@@ -68,9 +68,11 @@ was in reset and the read was refused. The data is then zero. ``spi_cs_n`` stays
 between frames. A request is finished long before the next frame's request,
 which comes 16 edges (1.6 us) into that frame at the earliest.
 
-The turnaround of 800 ns (94 core cycles) covers the request crossing into the
-core (3 cycles), the wait for the memory (at most 60 cycles for the state store
-and history, 2 for the code store and registers) and the read (3 cycles).
+The turnaround of 800 ns (94 core cycles at 117.5 MHz, 104 at 130 MHz) covers
+the request crossing into the core (3 cycles), the wait for the memory (at most
+60 cycles for the state store and history, 2 for the code store and registers)
+and the read (3 cycles). These are cycles of the clock at the ``clk_core``
+pad, and their 66 fit the turnaround at both clocks.
 
 Registers
 ---------
@@ -78,7 +80,10 @@ Registers
 Word addresses. Unlisted addresses read 0 and ignore writes. All registers
 reset to 0 except ``INT_COUNT``, which resets to 2. ``REVISION`` and
 ``SYNC_CTRL`` were added in release 1.1. In release 1.0 both addresses are
-unlisted, so a host can tell the releases apart by reading ``REVISION``.
+unlisted, so a host can tell the releases apart by reading ``REVISION``. The
+130 MHz part (release 1.2) has release 1.1's function and registers and also
+reads 0x00010001, so no register tells it from the 117.5 MHz part of release
+1.1.
 
 ======  ============  ====  ==========================================================
 addr    name          acc   fields
@@ -174,8 +179,9 @@ Resets
 
 ``rst_n`` resets everything, and while it is low ``spi_miso`` is 0 whenever
 ``spi_cs_n`` is low. A soft reset (``CTRL.soft_reset``) resets the core
-domain alone for 16 core cycles: registers, correlator, history, loop and
-filter engines and the sample timeline. It keeps the SRAM contents, the ADC
+domain alone for 16 core cycles (136 ns at 117.5 MHz, 123 ns at 130 MHz):
+registers, correlator, history, loop and filter engines and the sample
+timeline. It keeps the SRAM contents, the ADC
 domain and the SPI slave. While it lasts, SPI writes are dropped and reads
 return zero with the reset flag, and a request that arrives during it is never
 acted on later. A request arrives when its frame's request reaches the core,
@@ -187,6 +193,8 @@ window is applied. Host software reads again after such a refusal.
 
 ``CTRL.adc_reset`` holds the ADC domain in reset. No frames arrive, and the
 frame watchdog sets ``adc_frame_error`` 160 core cycles after the last frame.
+A frame takes 117.5 core cycles at 117.5 MHz and 130 at 130 MHz, so at
+either clock the watchdog does not fire while frames arrive.
 On release the ADC frame counter starts at 0, so ``adc_cnv`` rises one cycle
 after the release reaches the ADC domain.
 
@@ -202,6 +210,18 @@ active edge is the rising one while ``SYNC_CTRL.falling`` is 0, after reset,
 and the falling one while it is 1. ``tx_key[i]`` is high while
 ``KEYi_OFFSET <= count < KEYi_OFFSET + KEYi_WIDTH``.
 
+Every count in core cycles is a count of cycles of the clock at the
+``clk_core`` pad: the key offsets and widths, the key counter, the 16-cycle
+soft reset, ``BUSY_CYCLES`` and the SPI turnaround in cycles. The board's
+clock therefore sets the key timing, not the part. The 130 MHz part runs at
+any core clock up to 130 MHz, 117.5 MHz included, and the cycle budgets of
+the specification, given for 117.5 MHz and 130 MHz, hold between them. A
+key offset of 1.000 ms is 117,500 cycles at 117.5 MHz and 130,000 at
+130 MHz, and the 24-bit counter stops after 142.8 ms and 129.1 ms. No
+register gives the clock or the part (section Registers), so host software
+takes the clock frequency from the board. The Integration notes, section
+Release 1.2: 130 MHz grade, give the conversion for each clock.
+
 An edge is a change between the last two samples of the synchronizer's
 output, so a write of ``SYNC_CTRL`` while ``sync_in`` is steady starts
 nothing, and an edge of the other polarity neither starts nor stops the
@@ -209,8 +229,8 @@ counter. A falling edge reaches the counter and ``STATUS`` as many core
 cycles after the pin changes as a rising edge does. A soft reset returns
 ``SYNC_CTRL`` to 0 like every other register.
 
-``sync_in`` must hold each level for at least two core cycles (17.0 ns), or
-an edge may be missed. The synchronizer and the previous level are reset by
-``rst_n`` alone, to 0, so a soft reset never makes an edge, and ``sync_in``
-held high across a chip reset gives one rising edge when the core reset
-ends.
+``sync_in`` must hold each level for at least two core cycles (17.0 ns at
+117.5 MHz, 15.4 ns at 130 MHz), or an edge may be missed. The synchronizer
+and the previous level are reset by ``rst_n`` alone, to 0, so a soft reset
+never makes an edge, and ``sync_in`` held high across a chip reset gives one
+rising edge when the core reset ends.

@@ -999,3 +999,366 @@ Verification
 * The sign-off configuration ``usbl_chip-eco1`` has release 1.0's limits, a
   ``frozen`` table that starts at release 1.0's final DEF, and the goals
   above.
+
+Speed grade at 130 MHz
+----------------------
+
+Release 1.2 is a second part, ``usbl_chip_130``, with release 1.1's
+function at a core clock of 7.69 ns (130.04 MHz) and pin-compatible with
+the 117.5 MHz part. Its RTL and bench are release 1.1's, made by the patches in eco/, and
+neither changes, so the grade cannot gain speed by a change of function or
+test. The 117.5 MHz part is not touched, and ``make`` still builds both of
+its releases exactly.
+
+Changes
+~~~~~~~
+
+* The grade is a new layout, not an ECO. Synthesis runs at 7.69 ns, and
+  floorplan, scan, power grid, placement, clock tree, routing, the 7_eco
+  stage, fill and GDS follow in folders of their own. Pad ring, bond pads,
+  outline and macro placement are release 1.1's. The sign-off configuration
+  ``usbl_chip_130`` holds ports, pins, pin order and outline to release
+  1.1's final DEF in its ``frozen`` table.
+* ``clk_core`` has a period of 7.69 ns in ``func``, with release 1.0's
+  uncertainty and OCV. The constraints are the 117.5 MHz part's, read with
+  ``CORE_PERIOD_NS`` and ``CORE_BOUND_NS`` at 7.69 in the environment,
+  which the grade's flow and sign-off modes set.
+* Every SRAM takes its clock from a branch of its own, which reaches
+  ``A_CLK`` 0.3 to 0.5 ns before the mean clock latency of the macro's
+  capture registers at the slow corner (SRAM read below). The SRAM clock
+  report checks each macro's clock latency against its capture and launch
+  registers. The clock check counts the SRAMs' clock pins with the
+  registers', so the 0.7 ns skew limit also holds each SRAM within 0.7 ns
+  of the latest register. With the registers spread over about 0.45 ns,
+  that leaves each SRAM about 0.3 to 0.4 ns of offset, and the flow aims at
+  0.37 ns (Early SRAM clock below).
+* The one-cycle multiply-adds of the loop engine and the Kalman unit are
+  closed by placement (each multiplier near its operand registers), sizing
+  and buffering. The repair margins stay at 0.3 ns of setup before the
+  7_eco stage and 0.1 ns of hold.
+* A path that three different attempts in the flow cannot close is changed
+  in the RTL, as a patch on release 1.1's sources with the reason from its
+  report. The locked bench must still pass unchanged, so no cycle count
+  that the bench or this specification fixes may move.
+* The bench runs at the period given in the grade's design description,
+  7.69 ns. Every run and the workload therefore see 130 core cycles a frame
+  and 13 an SPI bit, and the power and IR checks use 130 MHz activity.
+
+Everything else holds as for release 1.0: the ADC clock at 50 MHz, the SPI
+clock at 10 MHz, shift and capture at 40 MHz, every port budget, skew,
+insertion, hold-buffer, utilization and IR target, the pad ring and the
+outline. Shift, capture, the lockup latches and the group crossings do not
+depend on the core period.
+
+Counts in core cycles keep their meaning in cycles, so their time follows
+the clock at the ``clk_core`` pad (Interface document, section Transmit
+keys). The part runs at any core clock up to 130 MHz, 117.5 MHz included.
+The cycle budgets of the specification hold at both clocks and between
+them:
+
+=============================  =========  =======  ====================================
+budget                         117.5 MHz  130 MHz  need (core cycles)
+=============================  =========  =======  ====================================
+ADC frame, 1 us                117.5      130      under the frame watchdog's 160
+completion sweep, one frame    117.5      130      96
+SPI turnaround, 800 ns         94         104      66
+chip period, 200 us            23,500     26,000   the sweep, 20,141 at 117.5 MHz (run r18)
+=============================  =========  =======  ====================================
+
+The throughput goal stays at 23,500 cycles a chip period. At the bench's
+7.69 ns the chip period is 26,008 cycles.
+
+SRAM read at 7.69 ns
+~~~~~~~~~~~~~~~~~~~~
+
+A read launches at the SRAM's ``A_CLK`` and ends at a capture register
+beside the macro's pins, which scan insertion turns into an
+``sg13g2_sdfrbpq_1``. With ``A_CLK`` level with the capture clock, the two
+larger macros leave nothing for the wire at 7.69 ns:
+
+===============================================  ============  ============  ============
+term (ns)                                        512x64        512x32        256x32
+===============================================  ============  ============  ============
+period                                           7.69          7.69          7.69
+setup uncertainty                                -0.25         -0.25         -0.25
+access, largest table entry x 1.05 late derate   -7.06         -7.02         -5.71
+capture register setup                           -0.41         -0.41         -0.41
+OCV on the two clock branches (estimate)         -0.20         -0.20         -0.20
+left, ``A_CLK`` level with the capture clock     -0.23         -0.19         +1.12
+left, ``A_CLK`` 0.3 to 0.5 ns early              0.07 to 0.27  0.11 to 0.31  1.42 to 1.62
+===============================================  ============  ============  ============
+
+* Access is the slow Liberty's ``A_CLK`` to ``A_DOUT`` arc. Over the
+  table's clock slews and loads it is 6.31 to 6.73 ns (512x64), 6.27 to
+  6.69 ns (512x32) and 5.02 to 5.44 ns (256x32), and the budget takes the
+  largest entry. The constraints' 5% late derate applies to the macro's
+  arc as to any cell.
+* Capture setup is the scan flop's D setup at the SRAM's largest output
+  slew (0.23 ns) with a sharp clock: 0.39 ns rising and 0.41 ns falling.
+  Before scan insertion the register is an ``sg13g2_dfrbpq_1`` with 0.28 ns.
+* The SRAM's branch and its capture registers' branch part near the root,
+  so the 5% late derate on the one and the 5% early derate on the other
+  both count. With about 2 ns of each branch below the point where they
+  part (the core tree has about 2.9 ns of insertion at the slow corner,
+  run r02), this is about 0.2 ns. It is an estimate until the grade's tree
+  exists.
+
+An early clock of 0.3 ns is therefore the least that closes the 512x64
+read, and it leaves 0.07 ns for the wire from the pins to the register. The
+offset is taken against the mean of the capture registers, so a register
+clocked earlier than that mean takes its difference off this margin. The
+input side below sets the upper end at 0.5 ns. The code store would close
+without the offset and gets the same early branch, which its inputs can
+afford.
+
+On the read side hold is easy. The fast Liberty gives an access of at least
+1.84 ns (256x32) and 2.30 ns (512x32 and 512x64). With the 5% early derate,
+a 0.5 ns early clock, the capture register's fast-corner hold of at most
+0.10 ns and the 0.05 ns uncertainty, 1.10 ns remain before the OCV of the
+two branches.
+
+SRAM inputs at 7.69 ns
+~~~~~~~~~~~~~~~~~~~~~~
+
+Address, data, mask and enables come from registers on the core clock and
+must set up before the early ``A_CLK``. We budget every SRAM input with the
+largest setup in the slow Liberty, 0.97 ns on ``A_MEN`` and ``A_WEN``
+(falling), although address setup is at most -0.07 ns and data setup at
+most -0.22 ns:
+
+===================================================  =====
+term                                                 ns
+===================================================  =====
+period                                               7.69
+setup uncertainty                                    -0.25
+early SRAM clock, at most                            -0.50
+enable setup, ``A_MEN`` and ``A_WEN``                -0.97
+launching register, clock to output x 1.05           -0.46
+OCV on the two clock branches (estimate)             -0.20
+left for the logic and the wire                      5.31
+===================================================  =====
+
+The clock to output is the scan flop's ``CLK`` to ``Q`` at 0.1 ns of clock
+slew and 23 fF (0.44 ns), with the late derate. The longest input is the
+sample buffers' address. It leaves the correlator's address register, the
+first stage of the read pipeline, and crosses about 1.2 mm to the buffer
+rows, so its 5.3 ns must cover that buffered wire.
+
+Hold at the SRAM inputs is long. The slow Liberty asks up to 1.38 ns on the
+address and up to 1.22 ns on the data (512x64, and 1.08 ns on the 32-bit
+macros), the fast Liberty 0.64 and 0.48 ns. The early clock takes its
+offset off each of these, since the SRAM samples before its launching
+registers change. With 0.3 ns of offset the slow-corner address hold needs
+1.38 + 0.05 - 0.3 = 1.13 ns of clock to output and wire, plus the OCV of
+the two branches. Hold repair keeps its 0.1 ns margin.
+
+Early SRAM clock
+~~~~~~~~~~~~~~~~
+
+The clock check counts the SRAMs' clock pins with the registers', so the
+0.7 ns skew limit bounds the offset from above as well. The registers of
+``clk_core`` spread over about 0.45 ns at the slow corner (3.29 to 3.74 ns
+of latency in run r22), and the capture registers are among the latest,
+so an SRAM may be 0.3 ns to about 0.4 ns ahead of its capture registers'
+mean. The flow builds the offset in two steps:
+
+* The clock tree stage (``flow/sram_clock.tcl``) moves each SRAM's
+  ``A_CLK`` off its leaf net onto a branch of its own: a head buffer beside
+  a tree buffer higher up, which drives the long wire, and a tail buffer
+  beside the macro. It takes the lowest tree net that brings the SRAM at
+  least 0.43 ns ahead on estimated wires, aiming at 0.5 ns, and removes the
+  tree buffers left without loads.
+* The routed branches move an SRAM by up to 0.1 ns either way against that
+  estimate, so the ECO stage (``flow/sram_clock_trim.tcl``) measures each
+  offset on the extracted wires and puts buffers between the tail and
+  ``A_CLK`` until the SRAM is at most 0.4 ns ahead, and at most 0.66 ns
+  ahead of the latest register. Only the short net behind the tail is then
+  routed again. Each buffer is chosen by the change it makes on estimated
+  wires, aiming at the middle of 0.34 ns and that bound.
+
+The SRAM clock report (``make g130-sram-clock-report``) judges the result
+on the sign-off extraction against the plan's window of 0.3 to 0.5 ns, and
+the clock check the skew.
+
+Key and interrupt outputs at 7.69 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``irq`` and ``tx_key`` must still be valid within 10 ns of the ``clk_core``
+pad edge that launched them. At 7.69 ns this is a maximum output delay of
+7.69 - 10.0 = -2.31 ns. The path keeps the 7.69 + 2.31 - 0.25 = 9.75 ns
+that it had at 8.51 ns, and release 1.0's layout put the latest arrival at
+the pad at 8.16 ns (run r13).
+
+The minimum output delay stays at 0, because the requirement bounds only
+the latest arrival. A single output delay of -2.31 ns would also set the
+minimum, and the fast corner would then have to hold the outputs until
+2.36 ns after the pad edge, which the requirement does not ask. The timer
+of the layout flow warns that the minimum lies above the maximum on these
+ports and takes both as given, which is the intent.
+
+Crossings and asynchronous inputs at 7.69 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every bound of one core period becomes 7.69 ns in every mode, through
+``CORE_BOUND_NS``: ``rst_n``, ``sync_in`` and ``spi_cs_n``, the ADC and SPI
+crossings into and out of the core, the scan outputs and scan data inputs
+in ``func``, and the functional ports in ``shift`` and ``capture``. The
+117.5 MHz part keeps its 8.5 ns. The receiving side of each qualified
+crossing still waits two core cycles (15.4 ns at 130 MHz) before it takes
+the data, so the bound stays below that wait.
+
+Clock-gate enables at 7.69 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An enable must reach its ``sg13g2_slgcp_1`` within the period less the
+setup uncertainty, 7.44 ns. The slow Liberty gives a ``GATE`` setup to
+``CLK`` of 0.19 ns (falling) with sharp edges and at most 0.32 ns at data
+slews up to the 0.357 ns that the repairs aim at. Only at the table's
+2.5 ns slew does it reach 0.69 ns. This leaves 7.12 ns, against 7.94 ns at
+8.51 ns, for the launching register, the enable logic and the gate's
+earlier clock, since the gate sits above its registers in the tree.
+
+Power and IR drop at 130 MHz
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Functional power rises about with the core clock, by 130 / 117.5 = 1.106.
+Shift runs at 40 MHz in both parts, but its power grows with the cell
+count, by up to 1.10 at the cell-area ceiling below. At the ceiling the
+functional workload may take both factors (1.22). Static drop scales with
+current, so we scale the figures of release 1.1's own IR check (run r18) by
+the same factors. Power is the workload's own, and drop is VDD / VSS at
+1.25 times that power:
+
+==========  ==========================================  ==========  ==============
+workload    case                                        power (mW)  drop (mV)
+==========  ==========================================  ==========  ==============
+functional  release 1.1, run r18                        19.3        5.54 / 6.57
+functional  130 MHz, x 1.106                            21.4        6.13 / 7.27
+functional  130 MHz at the cell-area ceiling, x 1.22    23.5        6.75 / 8.00
+shift       release 1.1, run r18                        56.4        3.92 / 4.17
+shift       at the cell-area ceiling, x 1.10            62.1        4.32 / 4.59
+==========  ==========================================  ==========  ==============
+
+The limit is 2% (24 mV) at 1.25 times the workload's power, which is 1.6%
+(19.2 mV) at its own power, the figure in the sign-off configuration. The
+worst estimate, 8.00 mV at 1.25 times, is 0.67% against 2%, or 6.39 mV
+(0.53%) at the workload's own power against 1.6%. Neither release 1.1
+figure carries over to a new netlist, so both workloads are simulated again
+and both IR checks run on the grade's layout. Their measured figures are in
+the README, section Release 1.2, and in the run records under runs/.
+
+Cell area at 130 MHz
+~~~~~~~~~~~~~~~~~~~~
+
+A faster synthesis grows the cells, and the outline is fixed, so the
+floorplan check's 53 +- 2% utilization caps the standard-cell area. The
+check counts cells and macros over the core, as in section Core and die:
+
+=============================================  ======
+item                                           mm2
+=============================================  ======
+core rows, 2,029.92 x 2,029.86 um              4.120
+55% of the core                                2.266
+macros (1,287,657 um2)                         -1.288
+standard cells, at most                        0.979
+release 1.1's standard cells (run r18)         0.889
+headroom                                       0.090
+=============================================  ======
+
+The ceiling is 10.1% above release 1.1. At 51% the floor is 0.814 mm2.
+
+Liberty figures
+~~~~~~~~~~~~~~~
+
+The timing figures of this section come from the kit's Liberty and rest
+on it alone, so the budgets are estimates. Slew and load ranges are those
+of each table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 26 14
+
+   * - figure
+     - library, corner
+     - pin and arc
+     - value (ns)
+   * - SRAM access
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``, slow 1.08 V 125 C
+     - ``A_CLK`` to ``A_DOUT``, rise and fall
+     - 6.31 to 6.73
+   * - SRAM access
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``, slow
+     - ``A_CLK`` to ``A_DOUT``, rise and fall
+     - 6.27 to 6.69
+   * - SRAM access
+     - ``RM_IHPSG13_1P_256x32_c2_bm_bist``, slow
+     - ``A_CLK`` to ``A_DOUT``, rise and fall
+     - 5.02 to 5.44
+   * - SRAM output slew
+     - the three macros, slow
+     - ``A_DOUT`` transition
+     - up to 0.23
+   * - SRAM access at the fast corner
+     - the three macros, fast 1.32 V -55 C
+     - ``A_CLK`` to ``A_DOUT``
+     - from 1.84 (256x32), 2.30 (512x32, 512x64)
+   * - enable setup
+     - the three macros, slow
+     - ``A_MEN``, ``A_WEN`` setup to ``A_CLK``, fall
+     - up to 0.97
+   * - read enable setup
+     - the three macros, slow
+     - ``A_REN`` setup to ``A_CLK``
+     - up to 0.65
+   * - address setup
+     - the three macros, slow
+     - ``A_ADDR`` setup to ``A_CLK``
+     - -1.27 to -0.07
+   * - data and mask setup
+     - the three macros, slow
+     - ``A_DIN``, ``A_BM`` setup to ``A_CLK``
+     - up to -0.31 (512x64), -0.22 (32 bits)
+   * - address hold
+     - the three macros, slow and fast
+     - ``A_ADDR`` hold to ``A_CLK``
+     - up to 1.38 (slow), 0.64 (fast)
+   * - data hold
+     - the three macros, slow and fast
+     - ``A_DIN`` hold to ``A_CLK``
+     - up to 1.22 (512x64), 1.08 (32 bits) slow, 0.48 fast
+   * - capture register setup
+     - ``sg13g2_stdcell``, slow 1.08 V 125 C
+     - ``sg13g2_sdfrbpq_1`` D setup to ``CLK``, at 0.23 ns data slew
+     - 0.39 rise, 0.41 fall
+   * - capture register setup before scan
+     - ``sg13g2_stdcell``, slow
+     - ``sg13g2_dfrbpq_1`` D setup to ``CLK``, at 0.23 ns data slew
+     - 0.28
+   * - capture register hold
+     - ``sg13g2_stdcell``, fast 1.32 V -40 C
+     - ``sg13g2_sdfrbpq_1`` D hold to ``CLK``
+     - up to 0.10
+   * - launching register
+     - ``sg13g2_stdcell``, slow
+     - ``sg13g2_sdfrbpq_1`` ``CLK`` to ``Q``, 0.1 ns slew, 23 fF
+     - 0.44 rise and fall
+   * - clock-gate enable setup
+     - ``sg13g2_stdcell``, slow
+     - ``sg13g2_slgcp_1`` ``GATE`` setup to ``CLK``
+     - 0.19 (sharp edges), up to 0.32 at 0.357 ns slew, 0.69 at 2.5 ns
+
+Verification of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The sign-off configuration ``usbl_chip_130`` checks the grade with the
+  locked limits of the 130 MHz part: setup and hold in every mode at both
+  corners with ``clk_core`` at 7.69 ns, the port budgets with -2.31 ns on ``irq`` and
+  ``tx_key``, the bench at 7.69 ns and the outline against release 1.1.
+* The SRAM clock report measures each macro's clock offset against its
+  capture and launch registers.
+* The grade's own checks run on its layout: the shift simulation through
+  every chain, both IR checks and the floorplan check with its utilization
+  row.
+
+Measured figures of the grade are given in the README, section Release 1.2,
+with the run that made each, and in the run records under runs/.

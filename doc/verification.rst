@@ -41,8 +41,9 @@ doppler     0.07 of a turn per chip on the stored frequency over a
             taps and loop words against the model, mid-integration and
             after the loop update (design review S3)
 hostwrite   back-to-back host writes of loop and filter words read back at
-            once, then 48 history-entry writes swept in 8 ns steps across
-            the job that accumulates the entry (design review S2, S4)
+            once, then 48 history-entry writes swept in 7 ns steps across
+            the job that accumulates the entry, around its turn at
+            117.5 MHz and at 130 MHz (design review S2, S4)
 ==========  ==============================================================
 
 Every read in every run also checks the hold of ``spi_miso``. At 1.5 ns and
@@ -57,7 +58,9 @@ Bench bad inputs
 The runs written for the second review's cases, and the hold check of
 ``spi_miso``, were each run on a copy of the RTL with the fault put back
 (``make bench-bad-input``, in CI). Each ended in BENCH FAIL with the
-expected message (runs r08 and r11).
+expected message (runs r08 and r11, with the host write case's sweep of
+that time, 13,750 to 14,126 ns in 8 ns steps; CI runs them with the
+present sweep).
 
 =========================  =========  ==========================================
 fault put back             run        failure seen
@@ -288,3 +291,30 @@ configuration spoil the patched ``control`` in the build's copy:
 ``SYNC_CTRL`` decoded on five address bits, a sync edge that ignores
 ``SYNC_CTRL``, and ``REVISION`` at 0x00010000. The release run failed on
 each in the faults check of r18 and of the release run r19.
+
+Release 1.2
+-----------
+
+The 130 MHz grade runs release 1.1's patched bench on release 1.1's patched
+RTL, unchanged, at the period of its own design description
+(design_130.json, 7.69 ns). Every run therefore sees 130 core cycles a
+frame and 13 an SPI bit, the key offsets are computed from the period, and
+the workload gives the power and IR checks 130 MHz activity (grade review
+S1 and S2).
+
+The first bench-only run at 7.69 ns failed the host write run's verdict:
+every history probe came after the job that it races, since the case's
+sweep had been calibrated at 8.51 ns and the job turns about 0.8 us earlier
+at 7.69 ns. The case now sweeps in 7 ns steps around the turn at each
+clock, 13,000 to 13,133 ns and 13,800 to 13,933 ns after the frame, then in
+25 ns steps to 14,135 ns (model/make_cases.py). At 7.69 ns the probes split
+14 before and 34 after the job, and at 8.51 ns 33 before and 15 after, in
+both releases' benches (runs/r22_r25_release_1_2.rst). Releases 1.0 and
+1.1 run the new case in CI with coverage and mutants.
+
+In run r25 the twelve runs passed in 35.0 s, lines were covered 1,390 of
+1,390 and branches 658 of 661 (the three ``else`` arms given above), the
+mutants check caught 29 of 30 overall and 18 of 20 in control logic, with
+the survivors 15, 97 and 98 of release 1.0 and mutant 103 set aside, and
+release 1.1's three faults, planted in the grade's sources, each failed the
+release run.

@@ -47,12 +47,20 @@ r20    329270f  both GDS and  +0.714    0        +0.100   n/r       0      0.889
 r21    72eb310  extra rules,  n/a       n/a      n/a      n/a       0      0.889
                 strict
                 antenna (1.1)
+r22    b326f2a  130 MHz       +0.367    0        +0.100   n/r       n/r    0.893
+                trials, GDS
+r23    b326f2a  1.0 and 1.1   +0.714    0        +0.100   n/r       0      0.889
+                sign-offs
+r24    719bc48  release run   +0.369    0        +0.100   n/r       0      0.893
+                (130 MHz)
+r25    719bc48  130 MHz GDS   +0.369    0        +0.100   n/r       0      0.893
+                and sign-off
 =====  =======  ============  ========  =======  =======  ========  =====  ===============
 
 signoff.csv holds the figures of the last whole sign-off run of each
 configuration, written by ``signoff run --record``: run r11 for release 1.0
-(``usbl_chip``) and run r18 for the release 1.1 ECO (``usbl_chip-eco1``),
-each from a clean clone. The sign-off's record check compares later runs
+(``usbl_chip``), run r18 for the release 1.1 ECO (``usbl_chip-eco1``) and
+run r25 for the 130 MHz grade (``usbl_chip_130``), each from a clean clone. The sign-off's record check compares later runs
 with them.
 
 r14 to r16 are the release 1.1 ECO on release 1.0's final database
@@ -72,11 +80,19 @@ extra DRC rules and the strict antenna deck on release 1.1's GDS
 (runs/r20_r21_replaced_machine.rst). r21's DRC column counts the extra
 rules' markers outside the pad cells.
 
+r22 to r25 are release 1.2, the 130 MHz grade (runs/r22_r25_release_1_2.rst):
+r22 the trials in the working tree, whose WNS and hold are the flow's final
+timing on the sign-off extraction, r23 ``make signoff`` of both earlier
+releases from a clean clone (its grade part stopped), r24 the grade's
+release run on r22's layout, and r25 the grade from a clean clone with
+``--record``. The overflow column is n/r where the log gives no final
+figure.
+
 Records: r01_taps_trial.rst, r02_first_routed_chip.rst, r04_r05_closure.rst,
 r06_signoff_open.rst, r07_extra_rules.rst, r08_second_review.rst,
 r09_tie_cells.rst, r11_eco.rst, r12_release.rst,
 r13_rebuild.rst, r14_r16_release_1_1.rst, r17_r19_release_1_1_eco.rst,
-r20_r21_replaced_machine.rst. r08 is the
+r20_r21_replaced_machine.rst, r22_r25_release_1_2.rst. r08 is the
 whole sign-off of the r07 layout again, with the bench runs of the second
 plan review. r09 places the SRAMs' tie cells in their channels, which
 clears the floorplan check's last miss, and r10 signs off r09's layout

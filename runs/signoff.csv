@@ -27,3 +27,17 @@ usbl_chip-eco1,setup_slack_ns,0.713452
 usbl_chip-eco1,synth_cells,38312
 usbl_chip-eco1,timed_endpoints,83754
 usbl_chip-eco1,wire_length_um,3.88562e+06
+usbl_chip_130,bench_sweep_cycles,20123
+usbl_chip_130,cell_area_um2,893367
+usbl_chip_130,core_area_um2,4.12045e+06
+usbl_chip_130,die_area_um2,7.6176e+06
+usbl_chip_130,excepted_endpoints,47546
+usbl_chip_130,exceptions,29
+usbl_chip_130,hold_slack_ns,0.100001
+usbl_chip_130,max_delays_ns,7.69
+usbl_chip_130,period_ns,7.69
+usbl_chip_130,power_mw,27.9714
+usbl_chip_130,setup_slack_ns,0.369164
+usbl_chip_130,synth_cells,38569
+usbl_chip_130,timed_endpoints,83757
+usbl_chip_130,wire_length_um,3.807e+06

@@ -9,18 +9,25 @@ IHP SG13G2 at 117.5 MHz: 66 pads, 13 SRAMs and 36,436 logic cells, with full
 scan in two staggered shift groups and clock gates on the rarely written
 registers.
 
-The current release is 1.1. It adds the `REVISION` register (0x0018,
-0x00010001) and `SYNC_CTRL` (0x0019, falling or rising `sync_in` edge) to
-release 1.0 by a functional ECO on release 1.0's routed database. The
-changed registers' logic comes from the patched RTL's synthesis: 23 cells
-come and 8 go, one of them a new scan register, and no released cell moves.
-The same ECO gives the state store's `A_DIN[42]` a stronger driver and
-brings hold back over the flow's 0.1 ns margin.
+The current releases are 1.1 and 1.2. Release 1.1 adds the `REVISION`
+register (0x0018, 0x00010001) and `SYNC_CTRL` (0x0019, falling or rising
+`sync_in` edge) to release 1.0 by a functional ECO on release 1.0's routed
+database. The changed registers' logic comes from the patched RTL's
+synthesis: 23 cells come and 8 go, one of them a new scan register, and no
+released cell moves. The same ECO gives the state store's `A_DIN[42]` a
+stronger driver and brings hold back over the flow's 0.1 ns margin.
+
+Release 1.2 is a second part, `usbl_chip_130`: release 1.1's RTL and bench
+laid out anew at 130 MHz (7.69 ns) in release 1.1's pad ring, outline and
+macro placement, so that the two parts are pin-compatible. Its SRAMs are
+clocked 0.32 to 0.39 ns ahead of their capture registers (section Release
+1.2 below).
 
 ![layout of usbl_chip release 1.1, run r18](doc/usbl_chip_eco1.png)
 
 ## Targets and results
 
+This table is release 1.1's; the 130 MHz grade's is in section Release 1.2.
 The figures are release 1.1's, from run r18: `make signoff` of commit
 abd3152 in a clean clone, which rebuilt release 1.0 (its DEF equal to r13's
 byte for byte), signed it off, built the ECO on it and signed that off with
@@ -59,51 +66,120 @@ figures (runs/r20_r21_replaced_machine.rst).
 
 ## Status
 
-**Not signed off.** In run r18 both configurations gave SIGNOFF OPEN:
-release 1.0 with 28 checks passed and release 1.1 with 29, and in each only
-`routing` stayed open, on its `top_layer` item. Run r20 gave the same
-verdicts on a replaced machine (release 1.1 with 30 passed, its record
-check among them). That item counts ports as
-nets, and the chip's ports are its bond pads on TopMetal2, so it finds 42
-nets above Metal5 at the signal pads. It stands in signoff/pending as a
-fault of the check (`tool:`), one row for each configuration, tried again
-with sign-off 1.6d in r17 to r20, and scripts/check_wire_layers.py stands
-in for it: it finds every routed signal wire of both layouts on Metal1 to
-Metal5. While that item is open the chip is not signed off. The release run
-r19 of release 1.1 failed on that item alone, since its bars allow no open
-item: every other check passed, the three faults were caught and the record
-check found all 16 figures of r18 again.
+**Not signed off.** Every configuration ends SIGNOFF OPEN with only
+`routing` open, on its `top_layer` item. In run r23 (`make signoff` of
+commit b326f2a in a clean clone) release 1.0 passed 28 checks and release
+1.1 30, each with every own check passing and its DEF hashing as recorded.
+In run r25 (a clean clone of commit 719bc48, `make eco1-gds g130-signoff`
+with `--record`) the 130 MHz grade passed 29 checks, with every own check
+passing, at 7.69 ns with setup +0.369 ns and hold +0.100 ns. The
+`top_layer` item counts ports as nets, and the chip's ports are its bond
+pads on TopMetal2, so it finds 42 nets above Metal5 at the signal pads. It
+stands in signoff/pending as a fault of the check (`tool:`), one row for
+each configuration, tried again with sign-off 1.6d in r17 to r25, and
+scripts/check_wire_layers.py stands in for it: it finds every routed signal
+wire of all three layouts on Metal1 to Metal5. While that item is open the
+chip is not signed off. The release runs (r19 for release 1.1, r24 for the
+grade) fail on that item alone, since their bars allow no open item.
 
-Every own check passes on r18 and again on r20, among them the shift simulation through all
-eight chains with the new register in chain 5 and the shift-mode IR check,
-which the requirements name with the sign-off as the condition of done.
 CI (`.ci/run` in a clean clone with an empty `HOME`) runs the model checks,
-both releases' benches with coverage and mutants, the bench bad inputs and
-the flow through placement in two lanes; in a clean clone of commit
-7558a5b on the replaced machine it ended 8 passed, 0 failed in 11 minutes.
+the benches of all three configurations (release 1.0 and 1.1 with coverage
+and mutants, the grade at 7.69 ns with its lock check), the bench bad
+inputs, and the flow through placement with the early sign-off and the
+equivalence of the placed netlist for release 1.0 and for the grade, in two
+lanes. In a clean clone of commit 719bc48 with an empty `HOME` it ended
+12 passed, 0 failed in 898 s (15 minutes, beside the release run r24).
 
 Open items:
 
-* `routing:top_layer` of both configurations, the fault of the check above.
+* `routing:top_layer` of all three configurations, the fault of the check
+  above.
+* No single `make signoff` of one commit has signed off all three
+  configurations. r23 signed off releases 1.0 and 1.1 at commit b326f2a,
+  and its grade part was stopped once the grade's bench had shown the host
+  write case's fault below. r25 built releases 1.0 and 1.1 again at commit
+  719bc48 (both DEFs hash as recorded) and signed off the grade. Between
+  the two commits only the host write case, its generator and the pending
+  list changed. Releases 1.0 and 1.1 ran the new case in their benches,
+  coverage and mutants in CI and in bench-only runs, but not in `gatesim`.
+* The host write case (tests/cases/hostwrite) swept its probes at fixed
+  times that were calibrated at 8.51 ns, so at 7.69 ns every probe fell
+  after the history job and the locked bench failed its verdict. The case
+  now sweeps across the job at both clocks (doc/verification.rst, Release
+  1.2). The case is data of the model, not of the locked bench, but it is
+  part of releases 1.0 and 1.1's verification, which now run the new sweep.
 * The bench's time follows the machine's load. Its twelve runs took 40 to
-  42 s inside the whole sign-off runs r18 and r19 (release 1.0's unchanged
-  bench 41 s in r18) and 45.8 s beside a synthesis, and the sign-off noted
-  each as over the 40 s that it asks for. Inside r20 they took 32.3 s
-  (release 1.0) and 32.5 s (release 1.1), and alone on a quiet machine
-  33.8 s. The margin is thin; r15 had measured 25.7 s.
+  45.8 s in earlier runs beside other work, which the sign-off notes as over
+  the 40 s it asks for; in r25 the grade's took 35.0 s with no note.
 * Three mutant survivors, the same as in release 1.0, are held equivalent
-  at the ports by argument. Mutant 103 (Kalman `busy`) is set aside or
-  survives by the machine's load, since the check's own proof runs on a
-  24 CPU-second limit; no test can see it at the ports (doc/verification.rst).
-  No mutant of the draw lies in the new logic, whose test is the release run
-  and the three faults.
-* The ECO's bounds were set after the first layout of the new method (r17)
-  had shown its size, from the synthesized growth of the changed cones.
+  at the ports by argument, in all three configurations. Mutant 103 (Kalman
+  `busy`) is set aside or survives by the machine's load, since the check's
+  own proof runs on a 24 CPU-second limit (doc/verification.rst).
+* Release 1.1's ECO bounds were set after the first layout of its method
+  (r17) had shown its size.
 * The layout tool's crosstalk trial counts one net ahead of a set or reset
-  pin, or into a block, that switching neighbours could flip, on both
-  releases, and names none. `make eco1-crosstalk-probe` could not isolate
-  it, since the count does not add up over halves of the candidate pins
-  (r21). No limit asks for crosstalk.
+  pin, or into a block, that switching neighbours could flip, on all three
+  layouts, and names none (r21, r25). No limit asks for crosstalk.
+* The kit's extra DRC rules and the strict antenna deck, run on release
+  1.1 in r21, have not been run on the grade's GDS.
+* The grade's SRAM offsets come from a trim on the extracted wires whose
+  cells land 0.01 to 0.05 ns later than the trim expects (runs
+  r22_r25_release_1_2.rst); the lowest offset in r25 is 0.322 ns against
+  the window's 0.3 ns.
+
+## Release 1.2
+
+Release 1.2 is the 130 MHz grade `usbl_chip_130`, a new layout of release
+1.1's function (specification, section Speed grade at 130 MHz). `make
+g130-gds` synthesizes the patched sources of build/eco1/src at 7.69 ns and
+runs release 1.0's stages into build/g130, with the core period in every
+run's environment (the constraints read `CORE_PERIOD_NS` and
+`CORE_BOUND_NS`, and release 1.0's read as before). The clock tree stage
+gives each SRAM a branch of its own and the ECO stage trims it on the
+extracted wires (flow/sram_clock.tcl, flow/sram_clock_trim.tcl). The
+sign-off configuration is signoff/usbl_chip_130.toml, with the grade's
+locked limits, a `frozen` table on release 1.1's final DEF (ports, pins,
+pin order, outline) and release 1.1's three faults.
+runs/r22_r25_release_1_2.rst records the trials, the SRAM clock method and
+the sign-off runs. The figures are from run r25, a clean clone of commit
+719bc48, whose grade DEF (`320a9f74...`) equals r22's and r23's layouts.
+
+![layout of usbl_chip_130, run r25](doc/usbl_chip_130.png)
+
+| target | specification | measured (130 MHz grade) | source |
+|---|---|---|---|
+| core clock, slow corner with OCV | 7.69 ns, 250 ps setup uncertainty | setup slack +0.369 ns over all modes and corners (correlator `read_host` to `row_phase[1]`) | sign-off slack, r25 |
+| hold, slow and fast corners | 50 ps uncertainty | +0.100 ns | sign-off slack, r25 |
+| modes | func, shift, capture | 57 of 57 slack items pass | sign-off slack, r25 |
+| `irq`, `tx_key` | valid within 10 ns of the `clk_core` pad edge (-2.31 ns), minimum 0 | pass at every corner, output hold included | sign-off slack, sdc, r25 |
+| one-period bounds | 7.69 ns in every mode | 29 exceptions, largest bound 7.69 ns | sign-off sdc, constrained, r25 |
+| SRAM clock | 0.3 to 0.5 ns ahead of the capture registers | 13 of 13, 0.322 to 0.386 ns | scripts/sram_clock_report.tcl, r25 |
+| skew per clock and shift group | 0.7 ns | clk_core 0.638 ns (slow, SRAM clock pins included); shift groups 0.638 and 0.557 ns | scripts/check_clocks.tcl, r25 |
+| ADC insertion delay | 3.5 ns | 1.98 ns | scripts/check_clocks.tcl, r25 |
+| hold buffers | under 10% of cell area | 0.81% (644) | scripts/check_hold_area.tcl, r25 |
+| utilization, square core | 53 +- 2% | 52.9% (0.893 mm2 of cells) | floorplan check, r25 |
+| outline and pins | release 1.1's | ports, pins, pin order and outline unchanged | sign-off frozen, goals, r25 |
+| scan chains | 8, balanced | 971 to 972 registers, 7,773 in all, 15,530 captured bits compared, none differing | shift simulation, r25 |
+| static IR drop at 1.25 x power | 2% (24 mV) per rail | shift 3.71 / 3.88 mV (56.5 mW), func 4.99 / 5.72 mV (21.6 mW) (VDD / VSS) | scripts/check_ir.tcl, r25; sign-off ir 0.17% |
+| power, functional workload | none given | 27.97 mW at the typical corner, 130 MHz activity | sign-off power, r25 |
+| clock gating | rarely written registers gated | 4,738 of 7,774 registers (60.9%) behind 122 gates | scripts/clock_gating.py, r25 |
+| throughput | 23,500 cycles per chip period | 20,123 (a chip period is 26,000 cycles at 130 MHz) | bench `test=workload` at 7.69 ns, r25 |
+| bench | 12 runs at 7.69 ns, under 40 s | 12 runs pass, 35.0 s | sign-off bench, r25 |
+| coverage, mutants | 90%; 26 of 30, 14 of 20 | 100% lines, 99.5% branches; 29 of 30, 18 of 20 | sign-off coverage, mutants, r25 |
+| faults | release 1.1's three fail the bench | 3 of 3 | sign-off faults, r25 |
+| cells | locked ceiling 64,000 | 38,569 after synthesis, 36,851 logic cells | sign-off size, r25 |
+| equivalence | final netlist equal to release 1.1's RTL | equiv, rtl and our own proof pass | sign-off equiv, rtl; `make g130-equivalence`, r25 |
+| DRC, LVS, density | clean | pass | sign-off drc, lvs, r25 |
+
+| run | result |
+|---|---|
+| r22, trials in the working tree, commits b5764f6 to b326f2a | placed trial by path family, eight SRAM clock methods, final layout setup +0.367 ns, hold +0.100 ns, 13 SRAMs in the window |
+| r23, clean clone of b326f2a, `make signoff` | release 1.0 SIGNOFF OPEN (28 passed), release 1.1 SIGNOFF OPEN (30 passed), DEFs as recorded, every own check passes; grade part stopped (host write case) |
+| r24, release run of the grade, working tree at 719bc48 | SIGNOFF FAIL, 31 passed, failed: `routing`, on `top_layer` alone; lock passes, faults 3 of 3, record 16 of 16 against r25; bench 38.3 s |
+| r25, clean clone of 719bc48, `make eco1-gds g130-signoff` with `--record` | SIGNOFF OPEN, 29 passed, open: `routing:top_layer`; every own check passes; record written |
+
+`make views RELEASE=1.2` writes the grade's hand-off views into
+build/views_130 (doc/integration.rst).
 
 ## Release 1.1
 
@@ -141,6 +217,7 @@ final DEF, its bounds as goals and three faults.
 | r19, release run `--release`, clean clone of b8b5904 | SIGNOFF FAIL, 30 passed, failed: `routing`, on `top_layer` alone; faults 3 of 3, record 16 of 16 |
 | r20, clean clone of 329270f on a replaced machine, `make signoff` | release 1.0 SIGNOFF OPEN (28 passed), release 1.1 SIGNOFF OPEN (30 passed, record 16 of 16), each open on `routing:top_layer` alone; both DEFs hash as r18's; every own check of both passes |
 | r21, extra rules and strict antenna deck on the release 1.1 GDS, commit 72eb310 | extra rules PASS (3,371 s), strict antenna deck 0 markers in 31 rules (42 minutes) |
+| r23, clean clone of b326f2a, `make signoff` (constraints now read the core period) | release 1.0 SIGNOFF OPEN (28 passed), release 1.1 SIGNOFF OPEN (30 passed, faults 3 of 3, record 16 of 16), each open on `routing:top_layer` alone; both DEFs hash as r18's; every own check of both passes |
 
 The IR maps of both workloads on the release 1.1 layout are
 doc/eco1_ir_func.png (19.3 mW, 4.44 / 5.25 mV at the workload's power, VDD /
@@ -151,11 +228,11 @@ VSS) and doc/eco1_ir_shift.png (56.4 mW, 3.14 / 3.34 mV), both from run r18.
 ## Release 1.0
 
 Release 1.0 is commit 80cd533, laid out and signed off in run r11, again in
-r13 on a replaced machine, a third time in r18 from a clean clone and a
-fourth in r20 on another replaced machine (each SIGNOFF OPEN, 28 passed,
-open: `routing:top_layer`). Its release run r12
+r13 on a replaced machine, a third time in r18 from a clean clone, a
+fourth in r20 on another replaced machine and a fifth in r23 from a clean
+clone (each SIGNOFF OPEN, 28 passed, open: `routing:top_layer`). Its release run r12
 failed on that item alone. `make gds` still builds it exactly: the final
-DEF of r18's and r20's clones hashes as r13's. Its picture is doc/usbl_chip.png and
+DEF of r18's, r20's, r23's and r25's clones hashes as r13's. Its picture is doc/usbl_chip.png and
 its IR maps doc/ir_func.png and doc/ir_shift.png (run r11).
 
 | figure | release 1.0 (r18, as r13) |
@@ -177,17 +254,20 @@ folder.
 
 | command | does |
 |---|---|
-| `make ci` | the test command: model checks and cases, bench with coverage and mutants for release 1.0 and release 1.1 (with the lock check), bench bad inputs, layout through placement, early sign-off, floorplan check, equivalence of the placed netlist, in two lanes (about 11 minutes) |
+| `make ci` | the test command: model checks and cases, bench with coverage and mutants for release 1.0 and release 1.1 (with the lock check), the 130 MHz grade's lock check and bench, bench bad inputs, layout through placement, early sign-off and equivalence of the placed netlist for release 1.0 and for the grade, floorplan check, in two lanes |
 | `make bench` | the testbench on the RTL |
 | `make gds picture` | synthesis and layout of release 1.0 to GDS, through the post-route repair stage (`make route-eco`) |
 | `make timing-report` | the flow's final timing report, with the sign-off run's extraction |
-| `make signoff` | everything from a clean checkout, then the sign-off command, the own checks and the final timing report, for release 1.0 and then release 1.1 (`SIGNOFF_FLAGS=--record` records the figures) |
+| `make signoff` | everything from a clean checkout, then the sign-off command, the own checks and the final timing report, for release 1.0, release 1.1 and the 130 MHz grade (`SIGNOFF_FLAGS=--record` records the figures of all three, `G130_SIGNOFF_FLAGS=--record` the grade's alone) |
+| `make g130-gds g130-picture` | release 1.2, the 130 MHz grade: synthesis at 7.69 ns and layout into build/g130; `G130_LAYOUT=DIR` builds a trial elsewhere |
+| `make g130-signoff` | the grade's sign-off, own checks (with the SRAM clock report), timing report, equivalence, crosstalk trial and the checks' bad inputs |
+| `make g130-bench g130-early g130-path-families` | the grade's bench at 7.69 ns; its early sign-off on the placed database; its worst paths by family for `G130_FAMILY_STAGE` |
 | `make eco1-bench` | release 1.1's bench on its patched RTL |
 | `make eco` | release 1.1: the patched RTL's synthesis, the spliced netlist and the ECO on release 1.0's final database, to GDS |
 | `make eco1-signoff` | release 1.1's sign-off, own checks, timing report, path report, crosstalk trial, cone sizes, equivalence and shift bad inputs |
 | `make eco1-picture` | the whole release 1.1 layout and the cells around the ECO |
 | `make extra-rules strict-antenna` | the kit's extra DRC rules and the strict antenna deck on the GDS of `RELEASE` (1.0 or 1.1), outside `make signoff` for their run time (about an hour each) |
-| `make views` | GDS, LEF, Liberty and SPEF per corner, netlist, SDC, chain definition of release 1.0; `RELEASE=1.1` gives release 1.1's in build/views_eco1 |
+| `make views` | GDS, LEF, Liberty and SPEF per corner, netlist, SDC, chain definition of release 1.0; `RELEASE=1.1` gives release 1.1's in build/views_eco1, `RELEASE=1.2` the grade's in build/views_130 |
 | `make own-checks` | after a sign-off run: shift, capture and reset simulations, clock, hold, floorplan, IR, wire-layer, output hold and clock gating figures on the routed chip |
 | `make bench-bad-input` | the review-case and output hold bench runs on RTL copies with each fault put back, which they must fail |
 | `make checks-bad-input shift-sim-bad-input reset-sim-bad-input check-wire-layers-bad-input clock-gating-bad-input` | each own check on a spoiled input, which it must fail (the clock case needs `SPEF_SLOW` and `SPEF_FAST`); the equivalence check's bad inputs are in tools/ |
