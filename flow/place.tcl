@@ -85,11 +85,27 @@ hold_in_channel south_channel [macro_channel u_core.u_sample_buffer.u_ram_*] \
 hold_in_channel north_channel [macro_channel {u_core.u_[hs][it]*.u_*.u_macro}] \
   {u_core.u_history.capture_* u_core.u_state_store.read_data* u_core.u_history.u_bank_*.u_macro_* u_core.u_state_store.u_ram.u_macro_*}
 
+# SPARE CELLS
+# Only in a layout that carries spare clusters (release 1.3). They are fixed
+# on the grid before global placement, so that the placer works round them.
+set spares [expr {[info exists ::env(SPARE_CELLS)] && $::env(SPARE_CELLS)}]
+if {$spares} {
+  source [file dirname [info script]]/scan_common.tcl
+  source [file dirname [info script]]/spares.tcl
+  spare_clusters_place
+}
+
 # GLOBAL PLACEMENT
 # The free core is more than twice the cell area, so the placer works at a
 # density that keeps each unit together rather than spread over the core.
 global_placement -timing_driven -routability_driven -density 0.60 -pad_left 1 -pad_right 1
 write_db $build_dir/5_1_global_place.odb
+
+# SPARE FLOP CLOCKS
+if {$spares} {
+  spare_flops_connect
+  spare_list_write $build_dir/spare_cells.txt
+}
 
 # SCAN CHAIN STITCH
 set stitch_script [file dirname [info script]]/scan_stitch.tcl
