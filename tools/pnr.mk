@@ -45,7 +45,8 @@ STAGE_INPUTS_1_floorplan = $(NETLIST) $(SDC) $(FLOW_COMMON) flow/floorplan.tcl
 STAGE_INPUTS_2_macros = $(BUILD_DIR)/1_floorplan.odb $(FLOW_COMMON) flow/macros.tcl
 STAGE_INPUTS_3_scan = $(BUILD_DIR)/2_macros.odb $(SDC) $(FLOW_COMMON) flow/scan.tcl $(wildcard flow/scan_*.tcl)
 STAGE_INPUTS_4_pdn = $(BUILD_DIR)/3_scan.odb $(FLOW_COMMON) flow/pdn.tcl
-STAGE_INPUTS_5_place = $(BUILD_DIR)/4_pdn.odb $(SDC) $(FLOW_COMMON) flow/place.tcl $(wildcard flow/scan_*.tcl)
+STAGE_INPUTS_5_place = $(BUILD_DIR)/4_pdn.odb $(SDC) $(FLOW_COMMON) flow/place.tcl $(wildcard flow/scan_*.tcl) \
+  $(if $(SPARE_CELLS),flow/spares.tcl)
 STAGE_INPUTS_6_cts = $(BUILD_DIR)/5_place.odb $(SDC) $(MODE_SDC) $(FLOW_COMMON) flow/cts.tcl flow/clock_balance.tcl flow/modes.tcl \
   $(if $(SRAM_CLOCK_EARLY_NS),flow/sram_clock.tcl flow/sram_latency.tcl)
 STAGE_INPUTS_7_route = $(BUILD_DIR)/6_cts.odb $(SDC) $(MODE_SDC) $(FLOW_COMMON) flow/route.tcl flow/modes.tcl
@@ -58,7 +59,7 @@ $(foreach stage,$(LAYOUT_STAGES),$(eval $(BUILD_DIR)/$(stage).sha256: $(STAGE_IN
 
 STAGE_SETTINGS_3_scan = SCAN=$(SCAN)
 STAGE_ENV_7_eco = SPEF_SLOW=$(abspath $(BUILD_DIR))/7_route_slow.spef SPEF_FAST=$(abspath $(BUILD_DIR))/7_route_fast.spef
-STAGE_SETTINGS_5_place = SCAN=$(SCAN)
+STAGE_SETTINGS_5_place = SCAN=$(SCAN)$(if $(SPARE_CELLS), SPARE_CELLS=$(SPARE_CELLS))
 STAGE_SETTINGS_6_cts = $(if $(SRAM_CLOCK_EARLY_NS),SRAM_CLOCK_EARLY_NS=$(SRAM_CLOCK_EARLY_NS))
 STAGE_SETTINGS_7_eco = $(STAGE_SETTINGS_6_cts)
 
