@@ -25,6 +25,13 @@ ifneq ($(SRAM_CLOCK_EARLY_NS),)
 export SRAM_CLOCK_EARLY_NS
 endif
 
+# SPARE CELLS
+# 1 where the placement stage lays spare clusters on the grid (release 1.3)
+SPARE_CELLS ?=
+ifneq ($(SPARE_CELLS),)
+export SPARE_CELLS
+endif
+
 include tools/synth.mk
 include tools/equivalence.mk
 include tools/pnr.mk
@@ -34,6 +41,7 @@ include tools/shift_sim.mk
 include tools/reset_sim.mk
 include tools/eco.mk
 include tools/grade.mk
+include tools/spares.mk
 
 SIGNOFF_CONFIG := signoff/usbl_chip.toml
 SIGNOFF_OUT ?= build/signoff
@@ -121,8 +129,27 @@ own-checks: gds
 	  SPEF_SLOW=$(SIGNOFF_SPEF)/slow_1p08V_125C.spef SPEF_FAST=$(SIGNOFF_SPEF)/fast_1p32V_m40C.spef \
 	  SPEF_TYPICAL=$(SIGNOFF_SPEF)/typ_1p20V_25C.spef
 
-signoff: gds
-	$(MAKE) signoff-run own-checks timing-report eco1-signoff g130-signoff -k
+# WHOLE SIGN-OFF
+# Releases 1.0 and 1.1, 1.2, and 1.3 run side by side in three lanes, each
+# one step after the other. The patched sources that the last three share
+# are written first. Release 1.0's final database and its extraction are
+# built first in their lane, since the SRAM clock report's bad input reads
+# them.
+SIGNOFF_LANES := signoff-lane-1.0 signoff-lane-1.2 signoff-lane-1.3
+.PHONY: $(SIGNOFF_LANES)
+signoff:
+	$(MAKE) --no-print-directory eco1-sources
+	$(MAKE) --no-print-directory -j3 -k $(SIGNOFF_LANES)
+
+signoff-lane-1.0:
+	$(MAKE) --no-print-directory -j1 gds $(BUILD_DIR)/8_final_slow.spef
+	$(MAKE) --no-print-directory -j1 -k signoff-run own-checks timing-report eco1-signoff
+
+signoff-lane-1.2:
+	$(MAKE) --no-print-directory -j1 g130-signoff
+
+signoff-lane-1.3:
+	$(MAKE) --no-print-directory -j1 g130s-signoff
 
 # WIRE LAYERS
 # Sign-off's top_layer item also counts the pad cells' and bond pads' own
@@ -155,7 +182,7 @@ power-sources: $(BUILD_DIR)/4_pdn.odb
 # RELEASE=1.1 gives release 1.1's, from the ECO's layout (eco1-views).
 RELEASE ?= 1.0
 VIEWS_DIR ?= build/views
-.PHONY: views-1.0 views-1.1 views-1.2
+.PHONY: views-1.0 views-1.1 views-1.2 views-1.3
 views: views-$(RELEASE)
 
 views-1.1: eco1-views
@@ -179,8 +206,16 @@ views-1.0: gds $(foreach corner,slow typ fast,$(BUILD_DIR)/8_final_$(corner).spe
 # metal joins, and so also finds the output pads' inputs, whose LEF pins
 # carry no antenna values.
 DECK_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
-RELEASE_CONFIG = $(if $(filter 1.1,$(RELEASE)),$(ECO1_CONFIG),$(SIGNOFF_CONFIG))
-RELEASE_GDS = $(if $(filter 1.1,$(RELEASE)),$(ECO1_LAYOUT),$(BUILD_DIR))/usbl_chip.gds
+RELEASE_CONFIG_1.0 = $(SIGNOFF_CONFIG)
+RELEASE_CONFIG_1.1 = $(ECO1_CONFIG)
+RELEASE_CONFIG_1.2 = $(G130_CONFIG)
+RELEASE_CONFIG_1.3 = $(G130S_CONFIG)
+RELEASE_LAYOUT_1.0 = $(BUILD_DIR)
+RELEASE_LAYOUT_1.1 = $(ECO1_LAYOUT)
+RELEASE_LAYOUT_1.2 = $(G130_LAYOUT)
+RELEASE_LAYOUT_1.3 = $(G130S_LAYOUT)
+RELEASE_CONFIG = $(or $(RELEASE_CONFIG_$(RELEASE)),$(error no release $(RELEASE)))
+RELEASE_GDS = $(or $(RELEASE_LAYOUT_$(RELEASE)),$(error no release $(RELEASE)))/usbl_chip.gds
 EXTRA_OUT := build/extra_rules_$(RELEASE)
 ANTENNA_OUT := build/strict_antenna_$(RELEASE)
 .PHONY: extra-rules strict-antenna strict-antenna-bad-input
@@ -218,8 +253,8 @@ eco1-sources: $(ECO1_SRC)/applied
 
 $(ECO1_SRC)/inputs.sha256: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(ECO1_PATCHES) rtl/*.v tb/* > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; sha256sum $(ECO1_PATCHES) rtl/*.v tb/* > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 $(ECO1_SRC)/applied: $(ECO1_SRC)/inputs.sha256
 	rm -rf $(ECO1_SRC)/rtl $(ECO1_SRC)/tb $@
@@ -279,7 +314,7 @@ eco1-bench: eco1-sources
 # final database.
 CI_DIR := build/ci
 CI_STEPS := ci-model ci-bench ci-eco1-bench ci-bench-bad-input ci-place ci-early ci-floorplan ci-equivalence \
-  ci-g130-bench ci-g130-place ci-g130-early ci-g130-equivalence
+  ci-g130-bench ci-g130-place ci-g130-early ci-g130-equivalence ci-g130s-place ci-g130s-early ci-g130s-equivalence
 CI_RUNS := $(addprefix run-,$(CI_STEPS))
 .PHONY: $(CI_STEPS) $(CI_RUNS)
 
@@ -315,6 +350,9 @@ run-ci-g130-bench: run-ci-bench
 run-ci-g130-place: run-ci-g130-bench
 run-ci-g130-early: run-ci-g130-place
 run-ci-g130-equivalence: run-ci-g130-early
+run-ci-g130s-place: run-ci-g130-equivalence
+run-ci-g130s-early: run-ci-g130s-place
+run-ci-g130s-equivalence: run-ci-g130s-early
 
 # STEPS
 ci-model: model-test cases-check
@@ -352,6 +390,16 @@ ci-g130-early:
 	$(MAKE) --no-print-directory g130-early G130_EARLY_OUT=$(CI_DIR)/signoff_g130_early
 
 ci-g130-equivalence: g130-equivalence-placed
+
+# Release 1.3: the grade's flow through placement with the spare stage, the
+# spare report on that database, its early sign-off and the equivalence of
+# its netlist with release 1.1's RTL.
+ci-g130s-place: g130s-spare-report-placed
+
+ci-g130s-early:
+	$(MAKE) --no-print-directory g130s-early G130S_EARLY_OUT=$(CI_DIR)/signoff_g130s_early
+
+ci-g130s-equivalence: g130s-equivalence-placed
 
 $(BUILD_DIR)/5_place.v: $(BUILD_DIR)/5_place.odb
 	echo 'read_db $(abspath $<); write_verilog -remove_cells {sg13g2_Filler200 sg13g2_Filler400 sg13g2_Filler1000 sg13g2_Filler2000 sg13g2_Filler4000 sg13g2_Filler10000 sg13g2_Corner bondpad_70x70} $(abspath $@)' > $(BUILD_DIR)/5_place_v.tcl
