@@ -117,14 +117,33 @@ set strips_b [split_strips $group_units(B) $counts_b]
 # changes tree at most twice in a group.
 set tree_rank [dict create adc 0 a 1 b 1 spi 2]
 
+# No strip ends on a spare flop. Its reset is tied off, so a spare flop on a
+# clock that stands still after reset (the SPI clock) stays unknown, and at
+# a chain's end it would drive scan_out unknown in function. The last other
+# unit of the same tree takes its place.
+proc is_spare_unit {unit} {
+  return [string match spare_* [lindex $unit 4 0]]
+}
+
 proc order_strip {strip} {
   global tree_rank
   set ranked {}
   foreach unit [lsort -integer -index 1 $strip] {
     lappend ranked [list [dict get $tree_rank [lindex $unit 3]] $unit]
   }
+  set ranked [lsort -integer -index 0 $ranked]
+  if {[llength $ranked] > 1 && [is_spare_unit [lindex $ranked end 1]]} {
+    set rank [lindex $ranked end 0]
+    for {set index [expr {[llength $ranked] - 2}]} {$index >= 0} {incr index -1} {
+      set entry [lindex $ranked $index]
+      if {[lindex $entry 0] == $rank && ![is_spare_unit [lindex $entry 1]]} {
+        set ranked [concat [lreplace $ranked $index $index] [list $entry]]
+        break
+      }
+    }
+  }
   set names {}
-  foreach entry [lsort -integer -index 0 $ranked] {
+  foreach entry $ranked {
     foreach name [lindex $entry 1 4] {
       lappend names $name
     }
