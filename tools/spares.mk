@@ -76,3 +76,11 @@ g130s-signoff: g130s-gds
 views-1.3: g130s-spare-report-final
 	$(MAKE) --no-print-directory views-1.2 $(G130S_OVERRIDES)
 	cp $(G130S_LAYOUT)/spare_cells_final.txt build/views_130s/spare_cells.txt
+
+# SPARE MAP
+# The core of the final layout with every spare cell marked
+.PHONY: g130s-spare-map
+g130s-spare-map: $(G130S_DIR)/spare_map.png
+$(G130S_DIR)/spare_map.png: $(G130S_LAYOUT)/8_final.def scripts/placement_picture.py
+	python3 scripts/placement_picture.py $< $@ --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	  --area 365 366 2396 2397 --highlight 'spare_*' --scale 0.4 --marker 3
