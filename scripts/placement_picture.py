@@ -83,6 +83,7 @@ def main():
     parser.add_argument("--area", nargs=4, type=float, required=True, metavar=("X0", "Y0", "X1", "Y1"))
     parser.add_argument("--highlight", action="append", default=[], help="instance name pattern, * allowed")
     parser.add_argument("--scale", type=float, default=4.0, help="pixels per um")
+    parser.add_argument("--marker", type=int, default=0, help="smallest side of a highlighted cell, in pixels")
     arguments = parser.parse_args()
 
     sizes = read_sizes(arguments.lef)
@@ -115,9 +116,16 @@ def main():
         physical = "_fill_" in master or "_decap_" in master
         if not any(pattern.match(name) for pattern in patterns):
             fill(x, y, x + cell_width, y + cell_height, FILLER if physical else RELEASED, not physical)
+    # A highlighted cell smaller than the marker grows about its centre
+    grow = arguments.marker / scale / 2
     for name, master, x, y, cell_width, cell_height in cells:
         if any(pattern.match(name) for pattern in patterns):
-            fill(x, y, x + cell_width, y + cell_height, HIGHLIGHT, True)
+            x_centre = x + cell_width / 2
+            y_centre = y + cell_height / 2
+            half_width = max(cell_width / 2, grow)
+            half_height = max(cell_height / 2, grow)
+            fill(x_centre - half_width, y_centre - half_height, x_centre + half_width, y_centre + half_height,
+                 HIGHLIGHT, arguments.marker == 0)
             highlighted += 1
 
     write_png(arguments.png_file, pixels, width, height)
