@@ -11,6 +11,7 @@
 set sram_early_target $::env(SRAM_CLOCK_EARLY_NS)
 set sram_early_min [expr {$sram_early_target - 0.07}]
 set sram_early_max [expr {$sram_early_target + 0.1}]
+set sram_fanout_limit 8
 set_mode func
 
 source [file dirname [info script]]/sram_latency.tcl
@@ -66,6 +67,12 @@ foreach macro $macros {
     if {$capture - $latency < $sram_early_target} {
       continue
     }
+    set loads 0
+    foreach iterm [[$block findNet $net_name] getITerms] {
+      if {![$iterm isOutputSignal] && [[$iterm getInst] getName] ne $macro} {
+        incr loads
+      }
+    }
     incr branch_count
     move_clock_pin $macro $net_name
     set location [[$block findInst $driver] getLocation]
@@ -77,7 +84,10 @@ foreach macro $macros {
       -buffer_name sram_clock_$branch_count -net_name sram_clock_$branch_count]
     estimate_parasitics -placement
     set offset [expr {[capture_mean $macro] - [core_latency $clock_pin]}]
-    if {$offset >= $sram_early_min} {
+    # The head buffer is one more load on the tree net, which the library's
+    # fanout limit of 8 holds as it holds every other net: three branches
+    # on one leaf net of seven loads broke it.
+    if {$offset >= $sram_early_min && $loads < $sram_fanout_limit} {
       set chosen [list $net_name $head $offset $tail]
       lappend sram_buffers [get_name $head] [get_name $tail]
       break
