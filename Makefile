@@ -24,6 +24,12 @@ SRAM_CLOCK_EARLY_NS ?=
 ifneq ($(SRAM_CLOCK_EARLY_NS),)
 export SRAM_CLOCK_EARLY_NS
 endif
+# 1 where the ECO stage's trim takes its skew bound from the extracted
+# latencies (release 1.3), empty for release 1.2's rule
+SRAM_CLOCK_TRIM_EXTRACTED ?=
+ifneq ($(SRAM_CLOCK_TRIM_EXTRACTED),)
+export SRAM_CLOCK_TRIM_EXTRACTED
+endif
 
 # SPARE CELLS
 # 1 where the placement stage lays spare clusters on the grid (release 1.3)

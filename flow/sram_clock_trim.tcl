@@ -28,14 +28,23 @@ puts [format "sram clock trim: latest register clock latency %.3f ns" $latest]
 # on estimated wires, added to the extracted offset, and the extraction is
 # read again afterwards for the repairs.
 set extracted [dict create]
+set extracted_capture [dict create]
 foreach macro [sram_macros] {
   dict set extracted $macro [sram_offset $macro]
+  dict set extracted_capture $macro [capture_mean $macro]
 }
 estimate_parasitics -placement
 
+# The skew bound was first taken from the capture registers' mean latency
+# on estimated wires, up to 0.06 ns later than on the extracted ones, which
+# let one SRAM of release 1.3 stay 0.71 ns ahead of the latest register.
+# SRAM_CLOCK_TRIM_EXTRACTED=1 takes the extracted mean. Release 1.2 keeps
+# the first rule, so that it rebuilds as released.
+set bound_extracted [expr {[info exists ::env(SRAM_CLOCK_TRIM_EXTRACTED)] && $::env(SRAM_CLOCK_TRIM_EXTRACTED) ne ""}]
+
 foreach macro [sram_macros] {
   set clock_pin [get_pins $macro/A_CLK]
-  set capture [capture_mean $macro]
+  set capture [expr {$bound_extracted ? [dict get $extracted_capture $macro] : [capture_mean $macro]}]
   set bound [expr {min($trim_limit, $capture - ($latest - $skew_limit))}]
   set target [expr {($trim_min + $bound) / 2.0}]
   set offset [dict get $extracted $macro]
@@ -69,6 +78,59 @@ foreach macro [sram_macros] {
     set_dont_touch $buffer
     estimate_parasitics -placement
     lassign $best cell offset estimate
+  }
+
+  # SKEW BOUND
+  # Where the skew limit sets the bound and every buffer would take the SRAM
+  # below 0.34 ns, the floor drops to 0.32 ns, 0.02 ns above the window, and
+  # a weaker tail buffer is tried beside the buffers as a finer step. An SRAM
+  # above the 0.4 ns aim alone stays as it is, since the window reaches
+  # 0.5 ns but the skew limit is the clock check's.
+  if {$offset > $bound && $bound < $trim_limit} {
+    set floor 0.32
+    set best {}
+    set tail [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction==output"]]
+    set tail_cell [get_property $tail ref_name]
+    unset_dont_touch $tail
+    foreach cell {sg13g2_buf_4 sg13g2_buf_2} {
+      replace_cell $tail $cell
+      estimate_parasitics -placement
+      set trial_estimate [sram_offset $macro]
+      set trial [expr {$offset + $trial_estimate - $estimate}]
+      if {$trial >= $floor && $trial <= $bound && ([llength $best] == 0 || abs($trial - $target) < abs([lindex $best 2] - $target))} {
+        set best [list tail $cell $trial $trial_estimate]
+      }
+    }
+    replace_cell $tail $tail_cell
+    estimate_parasitics -placement
+    foreach cell {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2} {
+      incr trim_count
+      set name sram_clock_trim_$trim_count
+      set buffer [insert_buffer -buffer_cell $cell -load_pins [list $clock_pin] -location [list $x $y] \
+        -buffer_name $name -net_name $name]
+      estimate_parasitics -placement
+      set trial_estimate [sram_offset $macro]
+      set trial [expr {$offset + $trial_estimate - $estimate}]
+      remove_buffers [get_name $buffer]
+      if {$trial >= $floor && $trial <= $bound && ([llength $best] == 0 || abs($trial - $target) < abs([lindex $best 2] - $target))} {
+        set best [list buffer $cell $trial $trial_estimate]
+      }
+    }
+    estimate_parasitics -placement
+    if {[llength $best] > 0} {
+      lassign $best kind cell offset estimate
+      if {$kind eq "tail"} {
+        replace_cell $tail $cell
+      } else {
+        incr trim_count
+        set name sram_clock_trim_$trim_count
+        set buffer [insert_buffer -buffer_cell $cell -load_pins [list $clock_pin] -location [list $x $y] \
+          -buffer_name $name -net_name $name]
+        set_dont_touch $buffer
+      }
+      estimate_parasitics -placement
+    }
+    set_dont_touch $tail
   }
   puts [format "sram clock trim %s: offset %.3f before, %.3f expected after, bound %.3f" $macro $before $offset $bound]
 }
