@@ -124,22 +124,30 @@ proc net_driver_inst {net} {
   return ""
 }
 
-# The net that a buffer tree starts from, since repair buffers the scan
-# enables
+# The net that a buffer tree starts from, and whether it arrives inverted,
+# since repair buffers the scan enables, with inverter pairs too, and hold
+# repair puts delay cells on them
 proc net_source {net} {
-  for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+  set inverted 0
+  for {set depth 0} {$depth < 60 && $net ne "NULL"} {incr depth} {
     set driver ""
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
-      return [$net getName]
+    if {$driver eq ""} {
+      return [list [$net getName] $inverted]
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match sg13g2_inv_* $master]} {
+      set inverted [expr {1 - $inverted}]
+    } elseif {![string match sg13g2_buf_* $master] && ![string match sg13g2_dlygate* $master]} {
+      return [list [$net getName] $inverted]
     }
     set net [[$driver findITerm A] getNet]
   }
-  return ""
+  return {}
 }
 
 set complete [dict create]
@@ -223,7 +231,7 @@ dict for {cluster area} $clusters {
       }
       set enable [net_source [[$inst findITerm SCE] getNet]]
       set expected_enable [expr {$clock eq "a" ? $scan_en_a : $scan_en_b}]
-      if {$enable ne [$expected_enable getName]} {
+      if {$enable ne [list [$expected_enable getName] 0]} {
         fail "$name/SCE is not on the scan enable of its group"
         set ok 0
       }
