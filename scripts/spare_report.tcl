@@ -334,10 +334,11 @@ foreach row [$block getRows] {
 if {$sites == 0} {
   error "spare_report: the database has no rows"
 }
+# The distance fault goes first, ahead of the cell faults that cause it.
 if {$worst > $reach_um * $microns} {
-  fail [format "the site at %.1f %.1f um lies %.1f um from the nearest complete cluster" \
+  set failures [linsert $failures 0 [format "the site at %.1f %.1f um lies %.1f um from the nearest complete cluster" \
     [expr {double([lindex $worst_at 0]) / $microns}] [expr {double([lindex $worst_at 1]) / $microns}] \
-    [expr {double($worst) / $microns}]]
+    [expr {double($worst) / $microns}]]]
 }
 
 # SPARE LIST OUT

@@ -16,9 +16,16 @@ if {$cluster eq ""} {
 }
 
 # ITS CELLS REMOVED
+foreach name [list spare_${cluster}_low spare_${cluster}_high] {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    $net setDoNotTouch 0
+  }
+}
 set removed 0
 foreach inst [$block getInsts] {
   if {[string match "spare_${cluster}_*" [$inst getName]]} {
+    $inst setDoNotTouch 0
     odb::dbInst_destroy $inst
     incr removed
   }
