@@ -65,10 +65,14 @@ g130s-timing-117: g130s-gds
 # SIGN-OFF
 # The grade's sign-off and own checks on release 1.3's layout, then the
 # spare report, its bad input and the 117.5 MHz timing run
-.PHONY: g130s-signoff
+# The sign-off command ends open or failed on the top_layer item, so the
+# release's own reports run whatever the grade's part returns.
+.PHONY: g130s-signoff g130s-signoff-grade
 g130s-signoff: g130s-gds
+	$(MAKE) --no-print-directory -k g130s-signoff-grade g130s-spare-report g130s-spare-report-bad-input g130s-timing-117
+
+g130s-signoff-grade: g130s-gds
 	$(MAKE) --no-print-directory g130-signoff $(G130S_OVERRIDES)
-	$(MAKE) --no-print-directory -k g130s-spare-report g130s-spare-report-bad-input g130s-timing-117
 
 # HAND-OFF VIEWS
 # make views RELEASE=1.3: the grade's views of release 1.3's layout and the
