@@ -3,9 +3,10 @@ Design review
 
 Two reviews of the specification against the requirements found the failing
 cases below, the first before design work and the second on the
-specification's second version. Release 1.1 and the 130 MHz grade had
-reviews of their own. The ids start again in each section, so the 130 MHz
-grade's rows are cited as grade review S1 to S5. Each row gives a failing case, its
+specification's second version. Release 1.1, the 130 MHz grade and the
+spare cells of release 1.3 had reviews of their own. The ids start again in
+each section, so the 130 MHz grade's rows are cited as grade review S1 to
+S5 and the spare review's as B1 to B3. Each row gives a failing case, its
 severity, the fix or the reason for none, and the test or run that covers
 it. Bench runs are named by their plusargs (``test=NAME``).
 
@@ -394,3 +395,84 @@ SRAM output hold at the fast corner, the SPI turnaround (104 cycles), the
 chip period (26,008 cycles at 7.69 ns), the 312-frame window before a
 completed chip is overwritten, or the shift, capture and lockup-latch
 timing, which do not depend on the core period.
+
+Spare cell review
+-----------------
+
+The spare plan of release 1.3 (specification, section Release 1.3) had a
+review of its own against the rest of the specification and the built
+floorplan's macro positions. The specification was fixed as given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 29 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - B1
+     - A 190 um grid cannot come from 48 clusters. Spread evenly, 48 give a
+       243 um pitch, which leaves 16% of the cell area over 200 um from a
+       cluster (worst about 490 um), and a cell in the north SRAM channel
+       lies 382 um from the nearest grid cluster, since both channels fall
+       between grid rows. The cluster also held 17 cells, not 18.
+     - high
+     - The grid is laid on the real free rectangles, found by query: the
+       middle band, the strips beside the macro arrays, the gaps inside
+       them and the two channels, each with the fewest grid cells whose
+       half width plus half height is at most 190 um. That gives 92
+       clusters, a cluster about every 280 um along each channel. Count,
+       cells, area, chain lengths and sinks restated.
+     - Spare report (``make g130s-spare-report``): the farthest
+       standard-cell site from a complete cluster on the placed and the
+       final databases, against 200 um, and its bad input with a channel
+       cluster removed; the floorplan check's utilization row. Runs r27,
+       r28 and r30.
+   * - B2
+     - Every spare flop was on the core clock's tree. A change that adds a
+       flag register in ``adc_rx`` or ``spi_slave`` would have to move a
+       spare flop's clock pin to the ADC or SPI tree, a new clock wire that
+       loads the ADC tree, and in shift would put that flop on another tree
+       inside a core-tree run of its chain with no lockup latch.
+     - medium
+     - Clusters with at least 4 of their 24 nearest registers on the ADC or
+       SPI tree get a second flop on that tree, stitched by the ordinary
+       stitch with the tree-crossing lockup latches that it already adds.
+     - Spare report by clock tree and against the chain definition; shift
+       simulation through every chain; ADC insertion delay in the clock
+       check. Runs r28 and r30.
+   * - B3
+     - The SRAM channels are placement regions from before global placement
+       until the tree stage. Clusters that are not in a channel's group are
+       legalized out of the channel, so a capture register at the south
+       channel's floor would be at least 233 um from a cluster.
+     - medium
+     - Channel clusters join the channels' groups, and every cluster is
+       placed on legal sites and fixed before global placement.
+     - Spare report on the placed database, whose channel cluster lines
+       give each cluster's place inside its channel, and the report's
+       moved column on the final database. Runs r27, r28 and r30.
+
+The review found no fault in the cells' Liberty areas and the cluster's
+221 um2, utilization within 53 +- 2% with spares, tie cells driving about 32
+pins, the structure check with spares, equivalence with unmatched spare
+registers whose outputs reach only scan inputs, spare flops kept free of
+``dont_touch`` for the tree builder, a spare flop's tied data and reset in
+every mode and in the four-state simulation, the hold-buffer check's
+selection by name, or IR with spare flops switching in shift. It named the
+0.062 ns skew margin, the SRAM window with its lowest offset of 0.322 ns,
+and hold at +0.100 ns with the extra sinks as risks that only a run can
+show.
+
+The first layout (run r27) showed one case that the review had passed. A
+spare flop on the SPI tree ended chains 4 and 5, and with its reset tied
+off and the SPI clock still after reset it left ``scan_out[4]`` and
+``scan_out[5]`` unknown in the four-state reset simulation. The scan stitch
+now ends no chain on a spare flop (specification, section Release 1.3),
+and the reset simulation passes on every later layout. Two of the named
+risks then showed in r27 as well: three SRAM branches on one clock leaf
+broke the fanout limit, and one SRAM stood 0.712 ns ahead of the latest
+register against the 0.7 ns skew limit. The early SRAM clock and its trim
+were changed for both (runs/r26_r31_release_1_3.rst), and r28 passes.

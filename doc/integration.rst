@@ -423,6 +423,70 @@ The grade's measured figures and sign-off result are given in the README,
 section Release 1.2, with the run that made each, and in the run records
 under runs/.
 
+Release 1.3: production database with spare cells
+--------------------------------------------------
+
+``usbl_chip_130-spares`` is the production database of the 130 MHz part:
+release 1.2's function, constraints and pad ring laid out again with 92
+spare clusters, so that a later functional change can be made in the metal
+and via layers alone. Die, outline, bond pads and pin order are release
+1.1's, as for release 1.2, so both parts keep one footprint. The part runs
+from a 117.5 MHz board clock too: the same layout is timed with the
+117.5 MHz part's limits and constraints in a run of its own (README,
+section Release 1.3), and the count table of section Release 1.2 holds.
+
+Each cluster holds two ``inv_2``, two ``nand2_1``, two ``nor2_1``,
+``and2_1``, ``or2_1``, ``a21oi_1``, ``o21ai_1``, ``a22oi_1``, ``mux2_1``,
+``xor2_1``, ``buf_4``, one scan flop ``sdfrbp_1`` and its own ``tiehi`` and
+``tielo``. Every gate input and the flop's ``D`` are on the cluster's
+``tielo``, the flop's ``RESET_B`` on its ``tiehi``, and gate outputs are
+open. Ten clusters beside the ADC and SPI logic hold a second flop, on the
+ADC or SPI clock's tree. The specification gives the plan, section
+Release 1.3.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A change that uses the spares may redraw Metal1 to Metal5, TopMetal1,
+TopMetal2 and the vias between them. Every layer below Metal1 stays, from
+the wells and implants to Activ, GatPoly and Cont, and so does every cell's
+place. The Activ and GatPoly fill is drawn round the cell outlines alone, so
+it does not change either, while the metal fill is drawn again.
+
+* A spare gate is taken by removing the wires from its inputs to the
+  cluster's ``tielo`` and joining its pins to the changed nets. An input
+  that the change leaves unused stays on the tie cell.
+* A spare flop already stands on the ungated root of its clock tree
+  (``clk_core`` in group A or B, the ADC clock or the SPI clock), so it is
+  used without a new clock wire. Its ``D`` is joined to the new logic and
+  its ``RESET_B`` to the reset of its domain in place of the ``tiehi``.
+  ``CLK``, ``SCE`` and ``SCD`` stay as they are.
+* A used flop keeps its place in its scan chain and its shift group (group
+  A for ``clk_core`` group A, group B for the group B, ADC and SPI trees),
+  with the lockup latches that the chain already has. The chain definition
+  does not change, and the flop then captures its functional data in
+  capture mode.
+* Unused spares stay tied and count as before, since they neither switch
+  nor draw more than leakage.
+
+The flops' clocks were chosen from the registers round each cluster after
+global placement (specification, section Release 1.3). A change in a
+domain takes a flop on that domain's tree, from the nearest cluster that
+has one.
+
+``make views RELEASE=1.3`` writes release 1.3's hand-off views into
+``build/views_130s``, the same set as release 1.2's, with the spare list
+``spare_cells.txt`` beside them. Each line gives an instance, its cell, its
+lower-left corner in um, its orientation, its cluster, the area of the grid
+that the cluster was laid in (``band``, ``strip``, ``gap``,
+``south_channel`` or ``north_channel``) and, for a flop, its clock tree
+(``a``, ``b``, ``adc`` or ``spi``). The spare report writes it from the
+final database after checking that every listed cell stands there
+unchanged.
+
+The chains of release 1.3 are its own (984 to 985 registers, the spare
+flops included), so patterns made for releases 1.1 and 1.2 do not fit it.
+
 Open items
 ----------
 

@@ -1362,3 +1362,160 @@ Verification of the grade
 
 Measured figures of the grade are given in the README, section Release 1.2,
 with the run that made each, and in the run records under runs/.
+
+Release 1.3: spare cells
+------------------------
+
+Release 1.3, ``usbl_chip_130-spares``, is the production database of the
+130 MHz part. It is release 1.2 laid out again with spare clusters, so that
+a later functional change can be made in the metal and via layers alone.
+Its RTL, bench, constraints, design description, pad ring, outline and
+macro placement are release 1.2's, its flow is release 1.2's with a spare
+stage in placement, and it builds in folders of its own. Releases 1.0, 1.1
+and 1.2 are not touched, and ``make`` still rebuilds each of them exactly.
+The 130 MHz part also runs from a 117.5 MHz board clock, so this one die
+serves both speeds.
+
+Spare cells are not logic. They are counted apart from the logic cells,
+with their own figures.
+
+Spare cluster
+~~~~~~~~~~~~~
+
+A cluster holds the gates that a small register-level change needs, with
+its own constants:
+
+==================  =====  =========================================================
+cell                count  use
+==================  =====  =========================================================
+``inv_2``           2      an inversion, or a polarity fix on a changed net
+``nand2_1``         2      two-input logic, any function with the inverters
+``nor2_1``          2      two-input logic, any function with the inverters
+``and2_1``          1      an enable or a qualifier without an inversion
+``or2_1``           1      a merged request or flag without an inversion
+``a21oi_1``         1      a set or clear term of a flag register
+``o21ai_1``         1      a set or clear term of a flag register
+``a22oi_1``         1      a two-way select or a two-term compare
+``mux2_1``          1      a hold-or-load path, a select between two sources
+``xor2_1``          1      a compare, a parity or a toggle
+``buf_4``           1      a drive for a longer or more loaded changed net
+``sdfrbp_1``        1      a scanned register with reset, ``Q`` and ``Q_N``
+``tiehi``           1      the flop's inactive reset
+``tielo``           1      every gate input and the flop's data
+==================  =====  =========================================================
+
+The 17 cells are 58.56 um of one row, 221.4 um2, and are placed as two
+abutted rows about 30 um wide. The flop's ``SCD`` and ``Q`` are in its scan
+chain, and its ``SCE`` is on its shift group's enable.
+
+Grid
+~~~~
+
+Every standard-cell site must lie within 200 um (Manhattan) of a complete
+cluster. The placement stage finds the free rectangles of the core by
+query. Macros within 100 um of each other form one array (the sample
+buffers with their channel and mid-row gap, the history banks with the
+state store), and the arrays at the south and north edges leave the middle
+band between them, a strip to the west and east of each, and the gap inside
+each. The SRAM channels are the placement regions that already hold the
+capture registers. Each rectangle gets the fewest grid cells whose half
+width plus half height is at most 190 um, with a cluster at each cell's
+centre, which leaves 10 um of the 200 um for moving a cluster onto legal
+sites. A channel, 73 um high, so gets a cluster about every 280 um.
+
+======================  ====================  =========  ========
+rectangle               size (um)             grid       clusters
+======================  ====================  =========  ========
+middle band             2,029.9 x 1,116.5     11 x 6     66
+south strips, each      151.7 x 455.9         1 x 2      4
+south mid-row gap       60.0 x 455.9          1 x 2      2
+north strips, each      200.2 x 457.4         1 x 3      6
+north mid-row gap       60.3 x 457.4          1 x 2      2
+south channel           1,726.6 x 73.3        6 x 1      6
+north channel           1,629.3 x 73.3        6 x 1      6
+total                                                    92
+======================  ====================  =========  ========
+
+Each cluster goes on the legal sites whose centre lies nearest its grid
+point, on two rows that both hold its width, clear of every fixed cell.
+Rows are cut round the macros, so the three grid points on the code store
+move to the rows beside it. The clusters are placed and fixed before global
+placement, so the placer works round them. A cluster in a channel joins the
+channel's group, since the legalizer keeps every cell that is not a member
+out of a channel region.
+
+Ties and dont_touch
+~~~~~~~~~~~~~~~~~~~
+
+Gate inputs and the flop's ``D`` are on the cluster's ``tielo`` (31 pins,
+32 where a cluster has a second flop), and the flop's ``RESET_B`` is on its
+``tiehi``. Gate outputs are open. The tie nets are constants, which the
+fanout limit does not hold, and they and the gates and ties are
+``dont_touch``, so that repair, buffer removal and the 7_eco stage leave
+them. The flops are not: the tree builder skips ``dont_touch`` sinks, and
+the scan stitch and hold repair join their scan pins. Their fixed place
+keeps them, and the spare report finds any that repair resized.
+
+A spare flop's reset is never asserted. Its data is 0, so it holds 0 from
+its first functional clock edge. In the four-state reset simulation it is
+unknown until then, and drives only a scan input.
+
+Spare flop clocks and scan
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A spare flop is an ordinary sink of the ungated tree of the clock whose
+logic lies round it, so that a change that uses it needs no new clock wire.
+After global placement the stage reads the 24 registers nearest each
+cluster. The flop joins ``clk_core`` directly (group A) or through the
+group B mux, whichever clocks more of them. A cluster with at least 4 of
+those 24 on the ADC or the SPI tree gets a second flop on that tree, on the
+row above it, since a change in those domains could not take a core-clock
+flop without a new clock wire and a new lockup latch. Most flops are on
+``clk_core``.
+
+Each spare flop's ``SCE`` is on its shift group's enable (``scan_en`` for
+group A, the group B scan enable register for group B and the ADC and SPI
+trees), and the stitch then takes the spare flops into the chains like any
+other scan register, with the lockup latches of section Scan. The chains
+stay balanced within one register. No chain ends on a spare flop: a spare
+flop on the SPI tree stays unknown after reset for as long as the SPI clock
+stands still, and at a chain's end it would leave ``scan_out`` unknown in
+function. The first layout ended chains 4 and 5 so, and the four-state
+reset simulation failed on it (run r27).
+
+Budgets with spares
+~~~~~~~~~~~~~~~~~~~
+
+==============================  =============================  =================
+item                            plan                           limit
+==============================  =============================  =================
+spare cells                     92 clusters, about 1,570       none
+spare area                      about 21,000 um2, 2.2%         none
+utilization, cells and macros   about 53.4%                    53 +- 2%
+chains                          about 984 registers            within one
+clock sinks added               about 102, core, ADC and SPI   skew 0.7 ns
+SRAM clock                      0.3 to 0.5 ns early            0.3 to 0.5 ns
+IR drop, both workloads         below release 1.2's + 1%       2% at 1.25 x
+setup and hold at 7.69 ns       0.3 ns and 0.1 ns in the flow  0 at sign-off
+==============================  =============================  =================
+
+* Clock: the extra sinks lie spread over the core, some in the strips and
+  channels away from other registers. ``clk_core`` skew was 0.638 ns of
+  0.7 ns in release 1.2 with the SRAM clock pins counted, so the tree and
+  the SRAM clock trim are built again with the spare sinks, and the clock
+  check and the SRAM clock report judge the result. The ADC tree keeps its
+  insertion delay near 2 ns.
+* Scan: the chains grow by about 13 registers each, and the shift
+  simulation loads and unloads every spare flop.
+* Timing: the spares take sites, so placement is read again by path family
+  before the tree.
+* IR: spare gates do not switch. Spare flops switch only in shift, where
+  they are about 1% of the registers. Both workloads are simulated again on
+  the new netlist.
+* Equivalence: the final netlist against release 1.1's RTL with scan held
+  off. The spare flops are registers that the RTL does not have, with
+  constant data and no output outside the chains, and the sign-off
+  configuration holds their scan enables low with the other scan flops'.
+
+Measured figures are given in the README, section Release 1.3, with the
+run that made each.

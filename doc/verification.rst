@@ -318,3 +318,34 @@ mutants check caught 29 of 30 overall and 18 of 20 in control logic, with
 the survivors 15, 97 and 98 of release 1.0 and mutant 103 set aside, and
 release 1.1's three faults, planted in the grade's sources, each failed the
 release run.
+
+Release 1.3
+-----------
+
+Release 1.3 has the grade's RTL and bench, so the bench, coverage and
+mutants at 7.69 ns are the grade's (section Release 1.2), run again in its
+sign-off. What is new is in the netlist and the layout, and its checks run
+on them:
+
+* The spare flops are in the chains, so the shift simulation loads and
+  unloads each of them with a bit of its own in every load (7,875 chain
+  registers in run r28, none differing).
+* In the four-state reset simulation every output is known after reset.
+  The first layout failed it (run r27): a spare flop on the SPI tree ended
+  two chains and left their ``scan_out`` unknown, since its reset is tied
+  off and the SPI clock stands still. The stitch now ends no chain on a
+  spare flop.
+* The gate-level bench runs (the sign-off's ``gatesim``) pass on the final
+  netlist with the spares in it.
+* Equivalence with release 1.1's RTL holds with scan held off. The spare
+  flops are registers that the RTL does not have, with constant data and
+  outputs on scan inputs only, and the sign-off configuration holds their
+  scan enables low with the other scan flops'.
+* The spare report (scripts/spare_report.tcl) checks every spare cell
+  against the list that placement wrote: its cell, place and orientation,
+  its ties, a flop's clock tree, scan enable and chain, and the farthest
+  standard-cell site from a complete cluster against 200 um. It fails on
+  the final database with the first south channel cluster removed (a site
+  391.2 um from a complete cluster, and 17 cells missing), and it failed
+  on the real final database of r28 until it traced scan enables through
+  the delay cells and inverter pairs that repair puts on them.

@@ -46,7 +46,8 @@ r20    329270f  both GDS and  +0.714    0        +0.100   n/r       0      0.889
                 sign-offs
 r21    72eb310  extra rules,  n/a       n/a      n/a      n/a       0      0.889
                 strict
-                antenna (1.1)
+                antenna
+                (1.1)
 r22    b326f2a  130 MHz       +0.367    0        +0.100   n/r       n/r    0.893
                 trials, GDS
 r23    b326f2a  1.0 and 1.1   +0.714    0        +0.100   n/r       0      0.889
@@ -55,6 +56,18 @@ r24    719bc48  release run   +0.369    0        +0.100   n/r       0      0.893
                 (130 MHz)
 r25    719bc48  130 MHz GDS   +0.369    0        +0.100   n/r       0      0.893
                 and sign-off
+r26    6a93a4c  extra rules,  n/a       n/a      n/a      n/a       0      0.893
+                strict
+                antenna
+                (1.2)
+r27    24f161f  1.3 trials,   +0.452    0        +0.098   n/r       0      0.914
+       to       three
+       7004048  layouts
+r28    5acf22c  1.3 GDS and   +0.452    0        +0.098   n/r       0      0.914
+                sign-off
+r30    5acf22c  make          n/r       n/r      n/r      n/r       n/r    n/r
+                signoff,
+                stopped
 =====  =======  ============  ========  =======  =======  ========  =====  ===============
 
 signoff.csv holds the figures of the last whole sign-off run of each
@@ -92,7 +105,8 @@ Records: r01_taps_trial.rst, r02_first_routed_chip.rst, r04_r05_closure.rst,
 r06_signoff_open.rst, r07_extra_rules.rst, r08_second_review.rst,
 r09_tie_cells.rst, r11_eco.rst, r12_release.rst,
 r13_rebuild.rst, r14_r16_release_1_1.rst, r17_r19_release_1_1_eco.rst,
-r20_r21_replaced_machine.rst, r22_r25_release_1_2.rst. r08 is the
+r20_r21_replaced_machine.rst, r22_r25_release_1_2.rst,
+r26_r31_release_1_3.rst. r08 is the
 whole sign-off of the r07 layout again, with the bench runs of the second
 plan review. r09 places the SRAMs' tie cells in their channels, which
 clears the floorplan check's last miss, and r10 signs off r09's layout

@@ -9,19 +9,24 @@ IHP SG13G2 at 117.5 MHz: 66 pads, 13 SRAMs and 36,436 logic cells, with full
 scan in two staggered shift groups and clock gates on the rarely written
 registers.
 
-The current releases are 1.1 and 1.2. Release 1.1 adds the `REVISION`
-register (0x0018, 0x00010001) and `SYNC_CTRL` (0x0019, falling or rising
-`sync_in` edge) to release 1.0 by a functional ECO on release 1.0's routed
-database. The changed registers' logic comes from the patched RTL's
-synthesis: 23 cells come and 8 go, one of them a new scan register, and no
-released cell moves. The same ECO gives the state store's `A_DIN[42]` a
-stronger driver and brings hold back over the flow's 0.1 ns margin.
+The production databases are release 1.1 for the 117.5 MHz part
+(`usbl_chip`) and release 1.3 for the 130 MHz part (`usbl_chip_130-spares`),
+which also runs from a 117.5 MHz board clock. Release 1.1 adds the
+`REVISION` register (0x0018, 0x00010001) and `SYNC_CTRL` (0x0019, falling
+or rising `sync_in` edge) to release 1.0 by a functional ECO on release
+1.0's routed database. The changed registers' logic comes from the patched
+RTL's synthesis: 23 cells come and 8 go, one of them a new scan register,
+and no released cell moves. The same ECO gives the state store's
+`A_DIN[42]` a stronger driver and brings hold back over the flow's 0.1 ns
+margin.
 
 Release 1.2 is a second part, `usbl_chip_130`: release 1.1's RTL and bench
 laid out anew at 130 MHz (7.69 ns) in release 1.1's pad ring, outline and
 macro placement, so that the two parts are pin-compatible. Its SRAMs are
 clocked 0.32 to 0.39 ns ahead of their capture registers (section Release
-1.2 below).
+1.2 below). Release 1.3 is release 1.2 laid out again with 92 spare
+clusters (1,574 spare cells), so that a later functional change can be
+made in the metal and via layers alone (section Release 1.3 below).
 
 ![layout of usbl_chip release 1.1, run r18](doc/usbl_chip_eco1.png)
 
@@ -72,60 +77,126 @@ commit b326f2a in a clean clone) release 1.0 passed 28 checks and release
 1.1 30, each with every own check passing and its DEF hashing as recorded.
 In run r25 (a clean clone of commit 719bc48, `make eco1-gds g130-signoff`
 with `--record`) the 130 MHz grade passed 29 checks, with every own check
-passing, at 7.69 ns with setup +0.369 ns and hold +0.100 ns. The
+passing, at 7.69 ns with setup +0.369 ns and hold +0.100 ns. Release 1.3's
+sign-off of run r28 (working tree, commit 5acf22c) passed every check up
+to and including `routing`, which failed on `top_layer` alone, before the
+machine's memory stopped it; every own check of release 1.3 passed. The
 `top_layer` item counts ports as nets, and the chip's ports are its bond
 pads on TopMetal2, so it finds 42 nets above Metal5 at the signal pads. It
 stands in signoff/pending as a fault of the check (`tool:`), one row for
-each configuration, tried again with sign-off 1.6d in r17 to r25, and
+each configuration, tried again with sign-off 1.6d in r17 to r28, and
 scripts/check_wire_layers.py stands in for it: it finds every routed signal
-wire of all three layouts on Metal1 to Metal5. While that item is open the
+wire of all four layouts on Metal1 to Metal5. While that item is open the
 chip is not signed off. The release runs (r19 for release 1.1, r24 for the
 grade) fail on that item alone, since their bars allow no open item.
 
 CI (`.ci/run` in a clean clone with an empty `HOME`) runs the model checks,
-the benches of all three configurations (release 1.0 and 1.1 with coverage
-and mutants, the grade at 7.69 ns with its lock check), the bench bad
-inputs, and the flow through placement with the early sign-off and the
-equivalence of the placed netlist for release 1.0 and for the grade, in two
-lanes. In a clean clone of commit 719bc48 with an empty `HOME` it ended
-12 passed, 0 failed in 898 s (15 minutes, beside the release run r24).
+the benches of all three functions' configurations (release 1.0 and 1.1
+with coverage and mutants, the grade at 7.69 ns with its lock check), the
+bench bad inputs, and the flow through placement with the early sign-off
+and the equivalence of the placed netlist for release 1.0, for the grade
+and for release 1.3 with its spare report, in two lanes. In a clean clone
+of commit 719bc48 with an empty `HOME` it ended 12 passed, 0 failed in
+898 s (15 minutes, beside the release run r24).
 
 Open items:
 
-* `routing:top_layer` of all three configurations, the fault of the check
+* `routing:top_layer` of all four configurations, the fault of the check
   above.
-* No single `make signoff` of one commit has signed off all three
-  configurations. r23 signed off releases 1.0 and 1.1 at commit b326f2a,
-  and its grade part was stopped once the grade's bench had shown the host
-  write case's fault below. r25 built releases 1.0 and 1.1 again at commit
-  719bc48 (both DEFs hash as recorded) and signed off the grade. Between
-  the two commits only the host write case, its generator and the pending
-  list changed. Releases 1.0 and 1.1 ran the new case in their benches,
-  coverage and mutants in CI and in bench-only runs, but not in `gatesim`.
-* The host write case (tests/cases/hostwrite) swept its probes at fixed
-  times that were calibrated at 8.51 ns, so at 7.69 ns every probe fell
-  after the history job and the locked bench failed its verdict. The case
-  now sweeps across the job at both clocks (doc/verification.rst, Release
-  1.2). The case is data of the model, not of the locked bench, but it is
-  part of releases 1.0 and 1.1's verification, which now run the new sweep.
+* No single `make signoff` of one commit has signed off all four
+  configurations. r30, `make signoff` of commit 5acf22c in a clean clone,
+  rebuilt the layouts of releases 1.0, 1.2 and 1.3 with their DEFs as
+  recorded and was stopped, with every run of the session, before any
+  verdict. Release 1.3 is signed off in the working tree only (r28), and
+  its record row comes from a working-tree run of the same layout.
+* Release 1.3's sign-off run r28 was killed for memory after its routing
+  check, beside r30's three lanes and the extra rules; its record, faults
+  and goals items were not reached in that run.
+* The kit's extra DRC rules have not been run on release 1.3's GDS: the
+  run was stopped to give r30 memory (r31).
 * The bench's time follows the machine's load. Its twelve runs took 40 to
   45.8 s in earlier runs beside other work, which the sign-off notes as over
   the 40 s it asks for; in r25 the grade's took 35.0 s with no note.
 * Three mutant survivors, the same as in release 1.0, are held equivalent
-  at the ports by argument, in all three configurations. Mutant 103 (Kalman
+  at the ports by argument, in every configuration. Mutant 103 (Kalman
   `busy`) is set aside or survives by the machine's load, since the check's
   own proof runs on a 24 CPU-second limit (doc/verification.rst).
 * Release 1.1's ECO bounds were set after the first layout of its method
   (r17) had shown its size.
 * The layout tool's crosstalk trial counts one net ahead of a set or reset
-  pin, or into a block, that switching neighbours could flip, on all three
-  layouts, and names none (r21, r25). No limit asks for crosstalk.
-* The kit's extra DRC rules and the strict antenna deck, run on release
-  1.1 in r21, have not been run on the grade's GDS.
-* The grade's SRAM offsets come from a trim on the extracted wires whose
-  cells land 0.01 to 0.05 ns later than the trim expects (runs
-  r22_r25_release_1_2.rst); the lowest offset in r25 is 0.322 ns against
-  the window's 0.3 ns.
+  pin, or into a block, that switching neighbours could flip, on every
+  layout, and names none (r21, r25, r28). No limit asks for crosstalk.
+* The SRAM offsets come from a trim on the extracted wires whose cells
+  land 0.01 to 0.05 ns later than the trim expects. The lowest offset is
+  0.322 ns in release 1.2 (r25) and 0.307 ns in release 1.3 (r28), against
+  the window's 0.3 ns. Release 1.3's sample buffer 3 was trimmed to a floor
+  of 0.32 ns, which the skew limit asked for, and measured 0.325 ns.
+* Release 1.3's functional IR drop on VSS is 9.08 mV at 1.25 times the
+  power, against 5.72 mV in release 1.2 and the 24 mV limit; the rise is
+  not traced.
+* Spare flops have their reset tied off, so one on a clock that stands
+  still (the SPI clock after reset) holds an unknown state. The stitch keeps
+  them off the chain ends; a metal change that uses one joins its reset.
+
+## Release 1.3
+
+Release 1.3 is `usbl_chip_130-spares`, the production database of the
+130 MHz part: release 1.2 laid out again with spare cells (specification,
+section Release 1.3). `make g130s-gds` synthesizes the same patched sources
+at 7.69 ns into build/g130s and runs release 1.2's stages with a spare
+stage inside placement (flow/spares.tcl). It lays 92 clusters on a grid
+derived from the core's free rectangles, fixed before global placement,
+and joins each spare flop to the ungated root of the tree of the registers
+around it. The sign-off configuration is signoff/usbl_chip_130_spares.toml
+with the grade's locked limits, the `frozen` table on release 1.1's final
+DEF and release 1.1's three faults. runs/r26_r31_release_1_3.rst records
+the trials and the sign-off runs.
+
+The figures are from run r28, the working tree at commit 5acf22c (layout
+DEF `b5e5e116...`), whose sign-off run was cut short by the machine's
+memory after its routing check and was run again for the record (see
+Status). The clean clone of the same commit (r30) rebuilt the same DEF
+before it was stopped.
+
+![layout of usbl_chip_130-spares, run r28](doc/usbl_chip_130_spares.png)
+
+![spare cells of release 1.3 in red over the core, run r28](doc/usbl_chip_130_spares_map.png)
+
+| target | specification | measured (release 1.3) | source |
+|---|---|---|---|
+| core clock, slow corner with OCV | 7.69 ns, 250 ps setup uncertainty | setup slack +0.452 ns over all modes and corners | final timing report on the sign-off's extraction, r28; sign-off slack passes |
+| hold, slow and fast corners | 50 ps uncertainty | +0.098 ns | final timing report, r28; sign-off slack passes |
+| modes | func, shift, capture | 57 of 57 slack items pass | sign-off slack, r28 |
+| 117.5 MHz board clock | the 117.5 MHz part's limits and constraints | setup +0.715 ns, hold +0.098 ns, 8 of 8 timing checks pass | `make g130s-timing-117`, r28 |
+| spare cells | every site within 200 um of a complete cluster | 92 clusters, 92 complete; farthest site 172.9 um, placed and final | scripts/spare_report.tcl, r28 |
+| spare count and area | counted apart from the logic | 1,574 cells, 21,054 um2 (1,564 in the clusters, 10 more flops on the ADC and SPI trees) | scripts/spare_report.tcl, r28 |
+| logic cells | locked ceiling 64,000 | 38,569 after synthesis, 36,851 logic cells, as release 1.2 | sign-off size, r28 |
+| spare flops by clock | the tree of the logic around them | clk_core group A 44, group B 48, ADC 5, SPI 5; none removed, resized or moved | scripts/spare_report.tcl, r28 |
+| SRAM clock | 0.3 to 0.5 ns ahead of the capture registers | 13 of 13, 0.307 to 0.420 ns | scripts/sram_clock_report.tcl, r28 |
+| skew per clock and shift group | 0.7 ns | clk_core 0.616 ns (slow, SRAM clock pins included); shift groups 0.599 and 0.572 ns | scripts/check_clocks.tcl, r28 |
+| ADC insertion delay | 3.5 ns | 2.08 ns | scripts/check_clocks.tcl, r28 |
+| hold buffers | under 10% of cell area | 0.49% (402) | scripts/check_hold_area.tcl, r28 |
+| utilization, square core | 53 +- 2% | 53.4% (0.914 mm2 of cells) | floorplan check, r28 |
+| scan chains | 8, balanced | 984 to 985 registers, 7,875 in all with the 102 spare flops; 15,734 captured bits compared, none differing | shift simulation, r28 |
+| reset | no output unknown after reset | 202 samples, none unknown | reset simulation, r28 |
+| static IR drop at 1.25 x power | 2% (24 mV) per rail | shift 3.78 / 3.77 mV (57.1 mW), func 5.82 / 9.08 mV (22.3 mW) (VDD / VSS) | scripts/check_ir.tcl, r28 |
+| power, functional workload | none given | 28.9 mW at the typical corner | sign-off power, r28 |
+| clock gating | rarely written registers gated | 4,738 of 7,876 registers (60.2%) behind 122 gates | scripts/clock_gating.py, r28 |
+| `spi_miso` hold | held past the host's sampling edge | `spi_sclk` high time + 2.45 ns | scripts/spi_output_hold.tcl, r28 |
+| wire layers | Metal1 to Metal5 | 51,519 signal nets, Metal1 to Metal5 | scripts/check_wire_layers.py, r28 |
+| equivalence | final netlist equal to release 1.1's RTL, scan held off | equiv, rtl and our own proof pass | sign-off equiv, rtl; `make g130-equivalence` in `g130s-signoff`, r28 |
+| outline and pins | release 1.1's | ports, pins, pin order and outline unchanged | sign-off frozen, r28 |
+| DRC, LVS | clean | pass | sign-off drc, lvs, r28 |
+
+| run | result |
+|---|---|
+| r26, extra rules and strict antenna deck on release 1.2's GDS | drc PASS (3 of 3, 3,319 s); 0 markers in 31 rules (41.6 min) |
+| r27, trials in the working tree | placed trial by path family; three layouts, which failed the reset simulation (a spare flop ending a chain), sign-off's fanout items (a clock leaf with 10 loads) and the clock check (0.712 ns); each fixed in the flow |
+| r28, fourth layout in the working tree, commit 5acf22c | sign-off items pass but `routing:top_layer` up to the routing check, where the run was killed for memory; every own check passes; spare report and 117.5 MHz timing pass |
+| r30, clean clone of 5acf22c, `make signoff` with `--record` | stopped after the layouts: DEFs of releases 1.0 (`c6b73451...`), 1.2 (`320a9f74...`) and 1.3 (`b5e5e116...`) as recorded; no verdict |
+
+`make views RELEASE=1.3` writes release 1.3's hand-off views and the spare
+list (`spare_cells.txt`) into build/views_130s (doc/integration.rst).
 
 ## Release 1.2
 
@@ -254,20 +325,22 @@ folder.
 
 | command | does |
 |---|---|
-| `make ci` | the test command: model checks and cases, bench with coverage and mutants for release 1.0 and release 1.1 (with the lock check), the 130 MHz grade's lock check and bench, bench bad inputs, layout through placement, early sign-off and equivalence of the placed netlist for release 1.0 and for the grade, floorplan check, in two lanes |
+| `make ci` | the test command: model checks and cases, bench with coverage and mutants for release 1.0 and release 1.1 (with the lock check), the 130 MHz grade's lock check and bench, bench bad inputs, layout through placement, early sign-off and equivalence of the placed netlist for release 1.0, for the grade and for release 1.3 (with its spare report), floorplan check, in two lanes |
 | `make bench` | the testbench on the RTL |
 | `make gds picture` | synthesis and layout of release 1.0 to GDS, through the post-route repair stage (`make route-eco`) |
 | `make timing-report` | the flow's final timing report, with the sign-off run's extraction |
-| `make signoff` | everything from a clean checkout, then the sign-off command, the own checks and the final timing report, for release 1.0, release 1.1 and the 130 MHz grade (`SIGNOFF_FLAGS=--record` records the figures of all three, `G130_SIGNOFF_FLAGS=--record` the grade's alone) |
+| `make signoff` | everything from a clean checkout, then the sign-off command, the own checks and the final timing report, for releases 1.0 and 1.1, 1.2 and 1.3 in three lanes side by side (`SIGNOFF_FLAGS=--record` records the figures of all four) |
 | `make g130-gds g130-picture` | release 1.2, the 130 MHz grade: synthesis at 7.69 ns and layout into build/g130; `G130_LAYOUT=DIR` builds a trial elsewhere |
 | `make g130-signoff` | the grade's sign-off, own checks (with the SRAM clock report), timing report, equivalence, crosstalk trial and the checks' bad inputs |
 | `make g130-bench g130-early g130-path-families` | the grade's bench at 7.69 ns; its early sign-off on the placed database; its worst paths by family for `G130_FAMILY_STAGE` |
+| `make g130s-gds g130s-signoff` | release 1.3, the 130 MHz part with spare cells, in build/g130s: the grade's targets (every `g130-` target has a `g130s-` twin) with the spare stage in placement, then its sign-off, own checks, spare report and its bad input, and its timing at 117.5 MHz (`make g130s-timing-117`) |
+| `make g130s-spare-report g130s-spare-map` | the spare report on the placed and final databases; the map of the spare cells over the core |
 | `make eco1-bench` | release 1.1's bench on its patched RTL |
 | `make eco` | release 1.1: the patched RTL's synthesis, the spliced netlist and the ECO on release 1.0's final database, to GDS |
 | `make eco1-signoff` | release 1.1's sign-off, own checks, timing report, path report, crosstalk trial, cone sizes, equivalence and shift bad inputs |
 | `make eco1-picture` | the whole release 1.1 layout and the cells around the ECO |
-| `make extra-rules strict-antenna` | the kit's extra DRC rules and the strict antenna deck on the GDS of `RELEASE` (1.0 or 1.1), outside `make signoff` for their run time (about an hour each) |
-| `make views` | GDS, LEF, Liberty and SPEF per corner, netlist, SDC, chain definition of release 1.0; `RELEASE=1.1` gives release 1.1's in build/views_eco1, `RELEASE=1.2` the grade's in build/views_130 |
+| `make extra-rules strict-antenna` | the kit's extra DRC rules and the strict antenna deck on the GDS of `RELEASE` (1.0 to 1.3), outside `make signoff` for their run time (about an hour each) |
+| `make views` | GDS, LEF, Liberty and SPEF per corner, netlist, SDC, chain definition of release 1.0; `RELEASE=1.1` gives release 1.1's in build/views_eco1, `RELEASE=1.2` the grade's in build/views_130, `RELEASE=1.3` release 1.3's with the spare list in build/views_130s |
 | `make own-checks` | after a sign-off run: shift, capture and reset simulations, clock, hold, floorplan, IR, wire-layer, output hold and clock gating figures on the routed chip |
 | `make bench-bad-input` | the review-case and output hold bench runs on RTL copies with each fault put back, which they must fail |
 | `make checks-bad-input shift-sim-bad-input reset-sim-bad-input check-wire-layers-bad-input clock-gating-bad-input` | each own check on a spoiled input, which it must fail (the clock case needs `SPEF_SLOW` and `SPEF_FAST`); the equivalence check's bad inputs are in tools/ |
