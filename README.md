@@ -96,8 +96,8 @@ with coverage and mutants, the grade at 7.69 ns with its lock check), the
 bench bad inputs, and the flow through placement with the early sign-off
 and the equivalence of the placed netlist for release 1.0, for the grade
 and for release 1.3 with its spare report, in two lanes. In a clean clone
-of commit 719bc48 with an empty `HOME` it ended 12 passed, 0 failed in
-898 s (15 minutes, beside the release run r24).
+of commit 5acf22c with an empty `HOME` it ended 15 passed, 0 failed in
+904 s (15 minutes, beside release 1.3's record run and decks).
 
 Open items:
 
