@@ -428,8 +428,8 @@ floorplan's macro positions. The specification was fixed as given below.
      - Spare report (``make g130s-spare-report``): the farthest
        standard-cell site from a complete cluster on the placed and the
        final databases, against 200 um, and its bad input with a channel
-       cluster removed; the floorplan check's utilization row. Runs r27,
-       r28 and r30.
+       cluster removed; the floorplan check's utilization row. Runs r27
+       and r28, and CI's placed spare report.
    * - B2
      - Every spare flop was on the core clock's tree. A change that adds a
        flag register in ``adc_rx`` or ``spi_slave`` would have to move a
@@ -442,7 +442,7 @@ floorplan's macro positions. The specification was fixed as given below.
        stitch with the tree-crossing lockup latches that it already adds.
      - Spare report by clock tree and against the chain definition; shift
        simulation through every chain; ADC insertion delay in the clock
-       check. Runs r28 and r30.
+       check. Run r28.
    * - B3
      - The SRAM channels are placement regions from before global placement
        until the tree stage. Clusters that are not in a channel's group are
@@ -453,7 +453,8 @@ floorplan's macro positions. The specification was fixed as given below.
        placed on legal sites and fixed before global placement.
      - Spare report on the placed database, whose channel cluster lines
        give each cluster's place inside its channel, and the report's
-       moved column on the final database. Runs r27, r28 and r30.
+       moved column on the final database. Runs r27 and r28, and CI's
+       placed spare report.
 
 The review found no fault in the cells' Liberty areas and the cluster's
 221 um2, utilization within 53 +- 2% with spares, tie cells driving about 32

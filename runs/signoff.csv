@@ -41,3 +41,17 @@ usbl_chip_130,setup_slack_ns,0.369164
 usbl_chip_130,synth_cells,38569
 usbl_chip_130,timed_endpoints,83757
 usbl_chip_130,wire_length_um,3.807e+06
+usbl_chip_130-spares,bench_sweep_cycles,20123
+usbl_chip_130-spares,cell_area_um2,914218
+usbl_chip_130-spares,core_area_um2,4.12045e+06
+usbl_chip_130-spares,die_area_um2,7.6176e+06
+usbl_chip_130-spares,excepted_endpoints,47742
+usbl_chip_130-spares,exceptions,29
+usbl_chip_130-spares,hold_slack_ns,0.097544
+usbl_chip_130-spares,max_delays_ns,7.69
+usbl_chip_130-spares,period_ns,7.69
+usbl_chip_130-spares,power_mw,28.9565
+usbl_chip_130-spares,setup_slack_ns,0.452019
+usbl_chip_130-spares,synth_cells,38569
+usbl_chip_130-spares,timed_endpoints,84218
+usbl_chip_130-spares,wire_length_um,3.8474e+06
