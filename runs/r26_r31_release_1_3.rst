@@ -178,7 +178,15 @@ and hold +0.098 ns (shift mode, fast corner). ``make g130s-signoff``:
 
 The run was then killed by the kernel for memory, with r30's three lanes
 and the extra rules beside it, so it printed no verdict and its faults,
-goals and record items were not reached. Its own checks ran to the end:
+goals and record items were not reached. It was run again on the same
+layout with ``--record`` and its own ``--out``, beside CI and the decks::
+
+   PASS  faults       3 of 3 items passed, 380 s
+   figures: ... cell_area_um2=9.1422e+05 ... power_mw=28.957 period_ns=7.69 setup_slack_ns=0.45202 hold_slack_ns=0.097544 ...
+   SIGNOFF OPEN usbl_chip_130-spares (not signed off): 30 passed; open: routing; not applicable: rebuilt, levels, record
+
+Its figures are release 1.3's row of runs/signoff.csv. The first run's own
+checks had run to the end:
 
 =========================================  =========================  ==========================
 check                                      release 1.2 (r25)          release 1.3 (r28)
@@ -230,3 +238,20 @@ r30: make signoff from a clean clone
 first items (release 1.0 to ``coverage``) when every run of the session
 was stopped by a restart of the shell that had started them. No verdict
 came from r30, and release 1.1's ECO was not reached.
+
+r31: release 1.3's GDS
+----------------------
+
+``make extra-rules strict-antenna RELEASE=1.3`` on r28's GDS
+(``7beee8fd...``), the first attempt stopped to give r30 memory and then
+run again, beside the record run and CI.
+
+=====================================  ======================================  ========
+deck                                   result                                  time
+=====================================  ======================================  ========
+kit's extra rules (sign-off ``drc``)   PASS, 3 of 3 items                      3,122 s
+strict antenna deck                    0 markers in 31 rules                   35.4 min
+=====================================  ======================================  ========
+
+As for release 1.2, the 879 markers inside the pad cells, where a bond pad
+meets its I/O cell, are not counted by the sign-off.

@@ -78,9 +78,10 @@ commit b326f2a in a clean clone) release 1.0 passed 28 checks and release
 In run r25 (a clean clone of commit 719bc48, `make eco1-gds g130-signoff`
 with `--record`) the 130 MHz grade passed 29 checks, with every own check
 passing, at 7.69 ns with setup +0.369 ns and hold +0.100 ns. Release 1.3's
-sign-off of run r28 (working tree, commit 5acf22c) passed every check up
-to and including `routing`, which failed on `top_layer` alone, before the
-machine's memory stopped it; every own check of release 1.3 passed. The
+sign-off of run r28 (working tree, commit 5acf22c, run again with
+`--record` after a first run was killed for memory) ended SIGNOFF OPEN with
+30 checks passed and only `top_layer` open, and every own check of release
+1.3 passed. The
 `top_layer` item counts ports as nets, and the chip's ports are its bond
 pads on TopMetal2, so it finds 42 nets above Metal5 at the signal pads. It
 stands in signoff/pending as a fault of the check (`tool:`), one row for
@@ -109,11 +110,6 @@ Open items:
   recorded and was stopped, with every run of the session, before any
   verdict. Release 1.3 is signed off in the working tree only (r28), and
   its record row comes from a working-tree run of the same layout.
-* Release 1.3's sign-off run r28 was killed for memory after its routing
-  check, beside r30's three lanes and the extra rules; its record, faults
-  and goals items were not reached in that run.
-* The kit's extra DRC rules have not been run on release 1.3's GDS: the
-  run was stopped to give r30 memory (r31).
 * The bench's time follows the machine's load. Its twelve runs took 40 to
   45.8 s in earlier runs beside other work, which the sign-off notes as over
   the 40 s it asks for; in r25 the grade's took 35.0 s with no note.
@@ -153,10 +149,11 @@ DEF and release 1.1's three faults. runs/r26_r31_release_1_3.rst records
 the trials and the sign-off runs.
 
 The figures are from run r28, the working tree at commit 5acf22c (layout
-DEF `b5e5e116...`), whose sign-off run was cut short by the machine's
-memory after its routing check and was run again for the record (see
-Status). The clean clone of the same commit (r30) rebuilt the same DEF
-before it was stopped.
+DEF `b5e5e116...`): its whole sign-off run, run again with `--record`
+after the first was killed for memory, ended SIGNOFF OPEN with 30 checks
+passed and only `routing:top_layer` open, and every own check passed. The
+clean clone of the same commit (r30) rebuilt the same DEF before it was
+stopped.
 
 ![layout of usbl_chip_130-spares, run r28](doc/usbl_chip_130_spares.png)
 
@@ -164,8 +161,8 @@ before it was stopped.
 
 | target | specification | measured (release 1.3) | source |
 |---|---|---|---|
-| core clock, slow corner with OCV | 7.69 ns, 250 ps setup uncertainty | setup slack +0.452 ns over all modes and corners | final timing report on the sign-off's extraction, r28; sign-off slack passes |
-| hold, slow and fast corners | 50 ps uncertainty | +0.098 ns | final timing report, r28; sign-off slack passes |
+| core clock, slow corner with OCV | 7.69 ns, 250 ps setup uncertainty | setup slack +0.452 ns over all modes and corners | sign-off slack, r28 |
+| hold, slow and fast corners | 50 ps uncertainty | +0.098 ns | sign-off slack, r28 |
 | modes | func, shift, capture | 57 of 57 slack items pass | sign-off slack, r28 |
 | 117.5 MHz board clock | the 117.5 MHz part's limits and constraints | setup +0.715 ns, hold +0.098 ns, 8 of 8 timing checks pass | `make g130s-timing-117`, r28 |
 | spare cells | every site within 200 um of a complete cluster | 92 clusters, 92 complete; farthest site 172.9 um, placed and final | scripts/spare_report.tcl, r28 |
@@ -180,19 +177,21 @@ before it was stopped.
 | scan chains | 8, balanced | 984 to 985 registers, 7,875 in all with the 102 spare flops; 15,734 captured bits compared, none differing | shift simulation, r28 |
 | reset | no output unknown after reset | 202 samples, none unknown | reset simulation, r28 |
 | static IR drop at 1.25 x power | 2% (24 mV) per rail | shift 3.78 / 3.77 mV (57.1 mW), func 5.82 / 9.08 mV (22.3 mW) (VDD / VSS) | scripts/check_ir.tcl, r28 |
-| power, functional workload | none given | 28.9 mW at the typical corner | sign-off power, r28 |
+| power, functional workload | none given | 28.96 mW at the typical corner, 130 MHz activity | sign-off power, r28 |
 | clock gating | rarely written registers gated | 4,738 of 7,876 registers (60.2%) behind 122 gates | scripts/clock_gating.py, r28 |
 | `spi_miso` hold | held past the host's sampling edge | `spi_sclk` high time + 2.45 ns | scripts/spi_output_hold.tcl, r28 |
 | wire layers | Metal1 to Metal5 | 51,519 signal nets, Metal1 to Metal5 | scripts/check_wire_layers.py, r28 |
 | equivalence | final netlist equal to release 1.1's RTL, scan held off | equiv, rtl and our own proof pass | sign-off equiv, rtl; `make g130-equivalence` in `g130s-signoff`, r28 |
 | outline and pins | release 1.1's | ports, pins, pin order and outline unchanged | sign-off frozen, r28 |
-| DRC, LVS | clean | pass | sign-off drc, lvs, r28 |
+| DRC, LVS | clean | pass; the kit's extra rules pass and the strict antenna deck finds no marker | sign-off drc, lvs, r28; `make extra-rules strict-antenna RELEASE=1.3`, r31 |
+| faults | release 1.1's three fail the bench | 3 of 3 | sign-off faults, r28 |
 
 | run | result |
 |---|---|
 | r26, extra rules and strict antenna deck on release 1.2's GDS | drc PASS (3 of 3, 3,319 s); 0 markers in 31 rules (41.6 min) |
 | r27, trials in the working tree | placed trial by path family; three layouts, which failed the reset simulation (a spare flop ending a chain), sign-off's fanout items (a clock leaf with 10 loads) and the clock check (0.712 ns); each fixed in the flow |
-| r28, fourth layout in the working tree, commit 5acf22c | sign-off items pass but `routing:top_layer` up to the routing check, where the run was killed for memory; every own check passes; spare report and 117.5 MHz timing pass |
+| r28, fourth layout in the working tree, commit 5acf22c | first sign-off run killed for memory after its routing check; run again with `--record`: SIGNOFF OPEN, 30 passed, open `routing:top_layer`; every own check, the spare report and the 117.5 MHz timing pass |
+| r31, extra rules and strict antenna deck on release 1.3's GDS (`7beee8fd...`) | drc PASS (3 of 3, 3,122 s); 0 markers in 31 rules (35.4 min) |
 | r30, clean clone of 5acf22c, `make signoff` with `--record` | stopped after the layouts: DEFs of releases 1.0 (`c6b73451...`), 1.2 (`320a9f74...`) and 1.3 (`b5e5e116...`) as recorded; no verdict |
 
 `make views RELEASE=1.3` writes release 1.3's hand-off views and the spare
