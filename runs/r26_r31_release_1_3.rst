@@ -255,3 +255,16 @@ strict antenna deck                    0 markers in 31 rules                   3
 
 As for release 1.2, the 879 markers inside the pad cells, where a bond pad
 meets its I/O cell, are not counted by the sign-off.
+
+r29: release run
+----------------
+
+``signoff run signoff/usbl_chip_130_spares.toml -j 4 --release --out
+build/release_130s`` on r28's layout, working tree at commit 2ecc1dd::
+
+   PASS  faults       3 of 3 items passed, 463 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF FAIL usbl_chip_130-spares (not signed off): 31 passed; failed: routing; not applicable: rebuilt, levels
+
+It fails on ``routing:top_layer`` alone, since the release bars allow no
+open item, as releases 1.1 and 1.2 did (r19, r24).

@@ -191,6 +191,7 @@ stopped.
 | r26, extra rules and strict antenna deck on release 1.2's GDS | drc PASS (3 of 3, 3,319 s); 0 markers in 31 rules (41.6 min) |
 | r27, trials in the working tree | placed trial by path family; three layouts, which failed the reset simulation (a spare flop ending a chain), sign-off's fanout items (a clock leaf with 10 loads) and the clock check (0.712 ns); each fixed in the flow |
 | r28, fourth layout in the working tree, commit 5acf22c | first sign-off run killed for memory after its routing check; run again with `--record`: SIGNOFF OPEN, 30 passed, open `routing:top_layer`; every own check, the spare report and the 117.5 MHz timing pass |
+| r29, release run of `usbl_chip_130-spares` on r28's layout, working tree at 2ecc1dd | SIGNOFF FAIL, 31 passed, failed: `routing`, on `top_layer` alone; faults 3 of 3, record 16 of 16 |
 | r31, extra rules and strict antenna deck on release 1.3's GDS (`7beee8fd...`) | drc PASS (3 of 3, 3,122 s); 0 markers in 31 rules (35.4 min) |
 | r30, clean clone of 5acf22c, `make signoff` with `--record` | stopped after the layouts: DEFs of releases 1.0 (`c6b73451...`), 1.2 (`320a9f74...`) and 1.3 (`b5e5e116...`) as recorded; no verdict |
 
