@@ -79,11 +79,18 @@ Registers
 
 Word addresses. Unlisted addresses read 0 and ignore writes. All registers
 reset to 0 except ``INT_COUNT``, which resets to 2. ``REVISION`` and
-``SYNC_CTRL`` were added in release 1.1. In release 1.0 both addresses are
-unlisted, so a host can tell the releases apart by reading ``REVISION``. The
-130 MHz part (release 1.2) has release 1.1's function and registers and also
-reads 0x00010001, so no register tells it from the 117.5 MHz part of release
-1.1.
+``SYNC_CTRL`` were added in release 1.1, so ``REVISION`` reads 0 in release
+1.0, 0x00010001 in releases 1.1 to 1.3 and 0x00010004 in release 1.4. The
+two parts have release 1.4's function, and no register tells them apart.
+Releases 1.0 to 1.3 differ from release 1.4 in four points:
+
+* the carrier loop takes ``Q_P`` with the sign of ``I_P`` and can settle half
+  a turn from the signal
+* a code-phase write to a channel whose chip waits can stop the correlator
+  until that channel completes again
+* an adjustment pending while ``CTRL.adc_reset`` stops the frames can be lost,
+  which leaves the range one sample off
+* ``CTRL.adc_reset`` clears ``adc_gain``
 
 ======  ============  ====  ==========================================================
 addr    name          acc   fields
@@ -113,7 +120,7 @@ addr    name          acc   fields
 0x0015  CHIPS_SERVED  RO    [31:0] correlator jobs finished
 0x0016  BUSY_CYCLES   RO    [31:0] correlator busy cycles
 0x0017  SCRATCH       RW    [31:0] no function
-0x0018  REVISION      RO    0x00010001 (release 1.1: major [31:16], minor [15:0])
+0x0018  REVISION      RO    0x00010004 (release 1.4: major [31:16], minor [15:0])
 0x0019  SYNC_CTRL     RW    [0] falling: 1 selects the falling edge of the
                             synchronized ``sync_in``, 0 the rising edge
 ======  ============  ====  ==========================================================
@@ -137,7 +144,10 @@ address             size         content
 ==================  ===========  ==================================================
 
 A code-phase write sets ``phase`` and ``chip`` and clears ``ready`` and any
-pending code adjustment. ``phase`` must be below 200 and ``chip`` below 511.
+pending code adjustment. Every chip of that channel that has not reached the
+history is dropped (waiting, in the correlator or in its holding bank), and
+the correlator goes on with the other ready channels.
+``phase`` must be below 200 and ``chip`` below 511.
 
 The state store and history hold 64-bit entries, seen as two words, low word
 first. A read of the low word reads the whole entry and holds its high word. A
@@ -196,7 +206,13 @@ frame watchdog sets ``adc_frame_error`` 160 core cycles after the last frame.
 A frame takes 117.5 core cycles at 117.5 MHz and 130 at 130 MHz, so at
 either clock the watchdog does not fire while frames arrive.
 On release the ADC frame counter starts at 0, so ``adc_cnv`` rises one cycle
-after the release reaches the ADC domain.
+after the release reaches the ADC domain. ``adc_gain`` keeps ``ADC_GAIN``
+through ``CTRL.adc_reset``, because its synchronizers and output register are
+reset by ``rst_n`` alone, as the ADC hold register is. The first conversion
+after the release therefore starts with the gain on the lines. While the
+frames stop, the sums of the one chip whose job started after the last sweep
+wait in the correlator, and reach the history after the first sweep that
+follows the release, unless a code-phase write to their channel drops them.
 
 The SPI frame logic is cleared while ``spi_cs_n`` is high, so a frame always
 starts at edge 1.

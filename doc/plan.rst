@@ -167,9 +167,21 @@ per cycle (96 of the 117 cycles between frames). An active channel with
 A pending adjustment is applied in the channel's first sweep visit without a
 completion in which ``adjust_tag`` equals the low bits of the last completed
 chip index: ``phase = (phase + adjust) mod 200`` and ``adjust`` clears. That
-visit comes in the frame after the tagged chip completed, so a +1 makes the next
-chip complete 201 samples after it and a -1 199 samples after it. Every chip is
-200 consecutive samples, so a +1 skips a sample and a -1 reads one twice.
+visit comes in the next sweep after the tagged chip completed, which is the next
+frame's while frames run, so a +1 makes the next chip complete 201 samples after
+it and a -1 199 samples after it. Every chip is 200 consecutive samples, so a +1
+skips a sample and a -1 reads one twice.
+
+The history takes a job's sums from the holding bank only after a sweep has
+ended since the job started. That sweep has applied any adjustment due at the
+job's chip, so the loop engine's next adjustment for the channel cannot replace
+a pending one. A job lasts at least about 206 cycles against 117.5 or 130 cycles
+a frame, so while frames run this never delays the history. While
+``CTRL.adc_reset`` stops the frames, the one job that started after the last
+sweep waits in the holding bank until the first sweep after the frames
+resume. A candidate that a completion renewed during a sweep (an overrun)
+starts only after that sweep's end, like every other job, so the rule holds
+for it too.
 
 Scheduling
 ~~~~~~~~~~
@@ -180,6 +192,14 @@ a sweep it becomes the candidate. When the tap array is free and the candidate
 is still ready, its job starts and clears ``ready``. So chips are served in the
 order of their completion frame, and within a frame by channel number. The
 reference model relies on this order.
+
+A candidate whose ``ready`` is clear is dropped in the next cycle. A code-phase
+write drops every chip of its channel that the history has not taken: a
+waiting one, also when the sweep has already entered the channel or made it
+the candidate, the one in the tap array, whose sums then do not enter the
+holding bank, and the one in the holding bank. The next sweep picks the
+oldest other ready channel, and no channel that is not ready holds the tap
+array. ``CHIPS_SERVED`` counts a dropped job that the tap array finished.
 
 A job
 ~~~~~
@@ -209,7 +229,8 @@ bank, waits included) and served chips are counted in ``BUSY_CYCLES`` and
 ``CHIPS_SERVED``.
 
 Code adjustments arrive from the loop engine as ``(c, delta, tag)`` and set the
-channel's ``adjust`` and ``adjust_tag``, replacing any pending one.
+channel's ``adjust`` and ``adjust_tag``. None arrives while one is pending
+(section Completion).
 
 History (``history``)
 ---------------------
@@ -235,7 +256,8 @@ For each holding-bank job (``c``, ``m``, sums ``s_k``) in order:
 5. When ``count + 1 >= INT_COUNT`` the integration is complete, and the loop
    engine runs for channel ``c`` before the next job is taken. ``INT_COUNT``
    values of 0 and 1 act as 2, because a code adjustment waits two chips and
-   the next integration's adjustment must not replace it.
+   the next integration's adjustment must not replace it. The sweep rule of
+   section Completion keeps this true while frames stop.
 6. If ``e == 0`` the Kalman unit then updates transponder ``t``.
 
 A full-scale chip adds at most 409,400 x 2047 x 2 / 2048 < 2^20 to a
@@ -257,7 +279,9 @@ channel table advances one chip at every completion, and the loop engine's
 
 .. code-block:: text
 
-   ep  = (I_P >= 0) ? Q_P : -Q_P
+   ep  = Q_P                 if I_P >= 0
+         min(I_P, Q_P)       if I_P < 0 and Q_P < 0
+         max(~I_P, Q_P)      if I_P < 0 and Q_P >= 0
    e16 = sat16(ep >>> PLL_SHIFT)
    phase = phase + mul(e16, KP)
    freq  = freq  + mul(e16, KI)
@@ -267,9 +291,21 @@ channel table advances one chip at every completion, and the loop engine's
    delta  = -1 if ec > DLL_THRESH, +1 if ec < -DLL_THRESH, else 0
    code_offset = code_offset + delta
 
+The carrier carries no data, so the error must have one stable point, at the
+signal's phase. Within a quarter turn it is ``Q_P``. Beyond it, it is the
+larger of ``|I_P|`` and ``|Q_P|`` with the sign of ``Q_P``, at least 0.7 of
+the amplitude, so a loop is pulled back from any start, half a turn
+included, and a carrier offset cannot hold it near a quarter turn, as an
+error of ``|I_P|`` alone would (it falls to 0 there). ``~I_P`` (bitwise,
+``-I_P - 1``) stands for ``-I_P`` because it never overflows. Taking ``Q_P``
+with the sign of ``I_P``, as releases 1.1 to 1.3 do, makes a second stable
+point half a turn from the signal.
+
 A nonzero ``delta`` goes to the correlator with tag ``((m + 2) mod 511)[1:0]``,
 so it moves the completion of chip ``m + 3``. Every job completes well within
-two chips of its chip's completion, so this is exact.
+two chips of its chip's completion, and no later adjustment replaces this one
+(section Completion), so every ``delta`` counted in ``code_offset`` moves the
+replica by exactly one sample, unless a code-phase write clears it.
 
 Array phase, for ``e != 0``, with ``A`` the transponder's array phase (filter
 word 1, high half) and ``phase0`` the carrier phase of element 0 of ``t`` (its
@@ -1366,8 +1402,8 @@ with the run that made each, and in the run records under runs/.
 Release 1.3: spare cells
 ------------------------
 
-Release 1.3, ``usbl_chip_130-spares``, is the production database of the
-130 MHz part. It is release 1.2 laid out again with spare clusters, so that
+Release 1.3, ``usbl_chip_130-spares``, is release 1.2 laid out again with
+spare clusters, so that
 a later functional change can be made in the metal and via layers alone.
 Its RTL, bench, constraints, design description, pad ring, outline and
 macro placement are release 1.2's, its flow is release 1.2's with a spare
@@ -1519,3 +1555,48 @@ setup and hold at 7.69 ns       0.3 ns and 0.1 ns in the flow  0 at sign-off
 
 Measured figures are given in the README, section Release 1.3, with the
 run that made each.
+
+
+Release 1.4: functional repair of both parts
+--------------------------------------------
+
+Release 1.4 repairs four faults of release 1.1's function, which releases
+1.1 to 1.3 carry. Its databases, ``usbl_chip-eco2`` for the 117.5 MHz part
+and ``usbl_chip_130-spares-eco1`` for the 130 MHz part, are the production
+databases of both parts. The repairs are in the sections named:
+
+=====================================================  ==========================
+repair                                                 section
+=====================================================  ==========================
+carrier error with one stable point                    Loop engine
+a code-phase write drops the channel's open chips      Scheduling
+sums go to the history only after a sweep              Completion, History
+``adc_gain`` is reset by ``rst_n`` alone               Interface, Resets
+``REVISION`` reads 0x00010004                          Interface, Registers
+=====================================================  ==========================
+
+The RTL and bench changes are patches on release 1.1's, and released
+sources stay as they are. Release 1.4's bench reads its own cases for the
+scenes that the new carrier error changes.
+
+Layout
+~~~~~~
+
+Both parts are laid out anew from the repaired RTL, each with its release's
+flow: release 1.0's at 8.51 ns for the 117.5 MHz part and release 1.3's,
+spare clusters included, at 7.69 ns for the 130 MHz part. Pad ring, bond
+pads, outline and macro placement are the parts' own, so each die replaces
+its predecessor on the same board, and the sign-off's frozen check holds
+ports, pins, pin order and outline to the database it replaces.
+
+We did not take the change as an ECO. The carrier error adds two 32-bit
+compares and a three-way select in place of a negation, across the whole
+phase-error datapath, and synthesis gives 61 more logic cells and four more
+registers than release 1.1 (24,762 and 7,770). The 117.5 MHz part has no
+spare cells, so an ECO there changes every layer as a new layout does. On
+the 130 MHz part a trial plan put the repairs of faults 2 to 4 and
+``REVISION`` on 12 spare cells near their logic, but the carrier error's
+gates, mapped onto the spare cells' few kinds, would take several times
+what the clusters within reach of the loop engine hold. The new layout
+keeps a complete set of spare clusters for the next change.
+

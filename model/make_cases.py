@@ -836,13 +836,175 @@ def hostwrite_case():
     return script, frames, chip
 
 
+# CARRIER LOCK CASE
+# One transponder on a carrier of 1/8 cycle per sample, amplitude 20,000, with
+# its code on the prompt tap of every element and a baseband phase of
+# 80 + 20 e degrees on element e. Loop and filter state start at 0, so every
+# element but element 0 starts more than a quarter turn from its signal. The
+# bench checks the phases and the array phase after 40 chips.
+CARRIER_LOCK_REGISTERS = {
+    m.INT_COUNT: 2, m.PLL_SHIFT: 3, m.KP: 6000, m.KI: 20, m.KA: 6000, m.DLL_THRESH: m.MASK32,
+    m.KR: 0, m.KV: 0, m.KB: 0,
+}
+CARRIER_LOCK_NCO = 0x20000000
+CARRIER_LOCK_AMPLITUDE = 20000
+CARRIER_LOCK_DEGREES = [80 + 20 * e for e in range(m.ELEMENTS)]
+CARRIER_LOCK_PHASE = 100
+CARRIER_LOCK_CHIPS = 40
+
+
+def prompt_carrier_frames(code, phase, count, amplitude, degrees):
+    """Frames of a carrier at 1/8 cycle per sample whose code sits on the
+    prompt tap of a channel with code phase phase."""
+    n = np.arange(count)
+    start = (phase + m.CHIP_SAMPLES // 2) % m.CHIP_SAMPLES
+    chip = np.floor((n - start) / m.CHIP_SAMPLES).astype(np.int64) % m.CODE_LENGTH
+    sign = 1.0 - 2.0 * code[chip]
+    frames = np.zeros((count, m.ELEMENTS))
+    for e in range(m.ELEMENTS):
+        frames[:, e] = amplitude * sign * np.cos(2 * np.pi * n / 8 + np.radians(degrees[e]))
+    return np.round(frames).astype(np.int64)
+
+
+def prompt_chip(phase, completion):
+    """Chip of the signal on the prompt tap of the chip completing at completion."""
+    start = (phase + m.CHIP_SAMPLES // 2) % m.CHIP_SAMPLES
+    return ((completion - m.CHIP_SAMPLES // 2 + 1 - start) // m.CHIP_SAMPLES) % m.CODE_LENGTH
+
+
+def check_prompt(frames, nco, code, phase, completion, degrees):
+    """The prompt tap holds the largest sum, at the signal's phase."""
+    in_phase, quadrature = m.mix(frames, nco)
+    chip = prompt_chip(phase, completion)
+    window = slice(completion - m.CHIP_SAMPLES + 1, completion + 1)
+    for e in range(m.ELEMENTS):
+        sums = m.correlate(in_phase[window, e], quadrature[window, e],
+                           code[chip], code[(chip - 1) % m.CODE_LENGTH], code[(chip - 2) % m.CODE_LENGTH])
+        sizes = [abs(complex(*pair)) for pair in sums]
+        angle = np.degrees(np.angle(complex(*sums[m.PROMPT])))
+        if max(sizes) != sizes[m.PROMPT] or abs((angle - degrees[e] + 180) % 360 - 180) > 0.5:
+            raise ValueError("element %d: prompt sum %s at %.2f degrees, expected the largest at %d"
+                             % (e, sums[m.PROMPT], angle, degrees[e]))
+
+
+def carrier_lock_case():
+    scene = m.Scene(51)
+    t = 0
+    code = scene.codes[t]
+    phases = {c: CARRIER_LOCK_PHASE for c in range(m.ELEMENTS)}
+    enable_issue = quiet_frame(phases, 200)
+    first = m.first_completion(CARRIER_LOCK_PHASE, enable_issue + LANDING)
+    last = first + (CARRIER_LOCK_CHIPS - 1) * m.CHIP_SAMPLES
+    off_issue = quiet_frame(phases, last + 20)
+    frames_total = off_issue + 60
+    frames = prompt_carrier_frames(code, CARRIER_LOCK_PHASE, frames_total, CARRIER_LOCK_AMPLITUDE,
+                                   CARRIER_LOCK_DEGREES)
+    check_prompt(frames, CARRIER_LOCK_NCO, code, CARRIER_LOCK_PHASE, first, CARRIER_LOCK_DEGREES)
+
+    script = Script()
+    script.setup_write(m.NCO_STEP, CARRIER_LOCK_NCO, "NCO_STEP")
+    write_registers(script, CARRIER_LOCK_REGISTERS)
+    write_codes(script, scene, [t])
+    for c in sorted(phases):
+        script.setup_write(m.CODE_PHASE_WINDOW + c, (prompt_chip(CARRIER_LOCK_PHASE, first) << 16) | phases[c],
+                           "code phase channel %d" % c)
+    state = {4 * c + word: 0 for c in range(m.ELEMENTS) for word in range(4)}
+    state.update({m.FILTER_BASE + 8 * t + word: 0 for word in range(2)})
+    script.setup_entries(state, state_address, "state entry")
+    script.setup_write(m.STATUS, 0x1E, "clear STATUS except results_ready")
+    script.add(OP_START_ADC, 0, 0, frames_total, "ADC frames in adc.hex")
+    timed(script, enable_issue, m.TRACK_EN, 1, "TRACK_EN")
+    timed(script, off_issue, m.TRACK_EN, 0, "TRACK_EN off after %d chips" % CARRIER_LOCK_CHIPS)
+    script.add(OP_END)
+    return script, frames, None
+
+
+# ADJUST STOP CASE
+# One transponder on random samples with INT_COUNT 2 and DLL_THRESH 0, so
+# every integration gives a code adjustment. The script ends after the first
+# integration. The bench then stops the frames with CTRL.adc_reset just after
+# the completion of the chip at which that adjustment applies, which also ends
+# the next integration, and compares each channel's code phase with its
+# code_offset once every adjustment has landed.
+ADJUST_STOP_REGISTERS = {
+    m.INT_COUNT: 2, m.PLL_SHIFT: 0, m.KP: 0, m.KI: 0, m.KA: 0, m.DLL_THRESH: 0,
+    m.KR: 0, m.KV: 0, m.KB: 0,
+}
+ADJUST_STOP_PHASE = 60
+ADJUST_STOP_NOISE = 4000.0
+
+
+def adjust_stop_deltas(frames, code, first, first_chip):
+    """Code adjustments of the two integrations of every element before the stop."""
+    in_phase, quadrature = m.mix(frames, 0)
+    deltas = []
+    for e in range(m.ELEMENTS):
+        deltas.append([])
+        for pair in range(2):
+            totals = {m.EARLY: [0, 0], m.LATE: [0, 0]}
+            for index in range(2):
+                completion = first + (2 * pair + index) * m.CHIP_SAMPLES
+                chip = first_chip + 2 * pair + index
+                window = slice(completion - m.CHIP_SAMPLES + 1, completion + 1)
+                sums = m.correlate(in_phase[window, e], quadrature[window, e], code[chip % m.CODE_LENGTH],
+                                   code[(chip - 1) % m.CODE_LENGTH], code[(chip - 2) % m.CODE_LENGTH])
+                for tap in totals:
+                    y_i, y_q = m.rotate(*sums[tap], 0)
+                    totals[tap][0] += y_i
+                    totals[tap][1] += y_q
+            error = m.magnitude(*totals[m.EARLY]) - m.magnitude(*totals[m.LATE])
+            deltas[e].append(-1 if error > 0 else 1 if error < 0 else 0)
+    return deltas
+
+
+def adjust_stop_usable(deltas):
+    return all(0 not in pair for pair in deltas) and deltas[0][0] == deltas[0][1]
+
+
+def adjust_stop_case():
+    scene = m.Scene(61)
+    t = 0
+    code = scene.codes[t]
+    phases = {c: ADJUST_STOP_PHASE for c in range(m.ELEMENTS)}
+    enable_issue = quiet_frame(phases, 200)
+    first = m.first_completion(ADJUST_STOP_PHASE, enable_issue + LANDING)
+    frames_total = first + 3 * m.CHIP_SAMPLES + 60
+    rng = np.random.default_rng(61)
+    frames = np.clip(np.round(rng.normal(0.0, ADJUST_STOP_NOISE, (frames_total, m.ELEMENTS))),
+                     -32768, 32767).astype(np.int64)
+
+    # A chip that equals the one before gives every tap the same sum, so the
+    # first chip is chosen for a code change in both integrations before the
+    # stop. Element 0, whose second update comes during the stop, gets two
+    # adjustments of one sign, so a run that lost both would show too.
+    first_chip = next(chip for chip in range(m.CODE_LENGTH)
+                      if adjust_stop_usable(adjust_stop_deltas(frames, code, first, chip)))
+
+    script = Script()
+    script.setup_write(m.NCO_STEP, 0, "NCO_STEP")
+    write_registers(script, ADJUST_STOP_REGISTERS)
+    write_codes(script, scene, [t])
+    for c in sorted(phases):
+        script.setup_write(m.CODE_PHASE_WINDOW + c, (first_chip << 16) | phases[c], "code phase channel %d" % c)
+    state = {4 * c + word: 0 for c in range(m.ELEMENTS) for word in range(4)}
+    state.update({m.FILTER_BASE + 8 * t + word: 0 for word in range(2)})
+    script.setup_entries(state, state_address, "state entry")
+    script.setup_write(m.STATUS, 0x1E, "clear STATUS except results_ready")
+    script.add(OP_START_ADC, 0, 0, frames_total, "ADC frames in adc.hex")
+    timed(script, enable_issue, m.TRACK_EN, 1, "TRACK_EN")
+    script.add(OP_WAIT, first + m.CHIP_SAMPLES + 30, note="first integration and its adjustment done")
+    script.add(OP_END)
+    return script, frames, None
+
+
 # OUTPUT
-BENCH_FRAMES = 4096   # WORKLOAD_FRAMES of the bench
+RELEASED_BENCH_FRAMES = 4096   # WORKLOAD_FRAMES of releases 1.0 to 1.3's bench
+BENCH_FRAMES = 8192            # and of release 1.4's
 BENCH_LINES = 1024    # WORKLOAD_LINES and WORKLOAD_GROUP_LINES
 
 
-def write_case(root, name, script, frames):
-    if len(frames) > BENCH_FRAMES or len(script.lines) + 1 > BENCH_LINES \
+def write_case(root, name, script, frames, frame_limit):
+    if len(frames) > frame_limit or len(script.lines) + 1 > BENCH_LINES \
             or sum(len(group) for group in script.groups) > BENCH_LINES:
         raise ValueError("%s case does not fit the bench's tables" % name)
     folder = os.path.join(root, name)
@@ -855,21 +1017,50 @@ def write_case(root, name, script, frames):
         handle.write(script.render_groups())
 
 
+def report(name, script, frames, chip):
+    if chip is None:
+        print("%-24s %5d frames %4d script lines, checked by the bench alone" % (name, len(frames), len(script.lines)))
+    else:
+        print("%-24s %5d frames %5d jobs %4d script lines %3d result sets" % (
+            name, len(frames), len(chip.jobs), len(script.lines), len(chip.result_sets)))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases"))
     parser.add_argument("--windows", type=int, default=3)
     arguments = parser.parse_args()
     begin = time.time()
-    for name, build in (("workload", lambda: workload_case(arguments.windows)),
-                        ("meeting", meeting_case),
-                        ("fullscale", fullscale_case),
-                        ("doppler", doppler_case),
-                        ("hostwrite", hostwrite_case)):
+    cases = {"workload": lambda: workload_case(arguments.windows), "meeting": meeting_case,
+             "fullscale": fullscale_case, "doppler": doppler_case, "hostwrite": hostwrite_case}
+
+    # RELEASES 1.0 TO 1.3
+    # Their benches read tests/cases and take Q_P with the sign of I_P.
+    m.Chip.carrier_sign_of_i = True
+    released = {}
+    for name, build in cases.items():
+        released[name] = build()
+        script, frames, chip = released[name]
+        write_case(arguments.out, name, script, frames, RELEASED_BENCH_FRAMES)
+        report(name, script, frames, chip)
+
+    # RELEASE 1.4
+    # Its bench reads tests/cases/release_1_4 for every case that the
+    # repaired carrier discriminator changes, and for its own two cases.
+    # The others must come out the same under both rules.
+    m.Chip.carrier_sign_of_i = False
+    root = os.path.join(arguments.out, "release_1_4")
+    for name, build in list(cases.items()) + [("carrier_lock", carrier_lock_case), ("adjust_stop", adjust_stop_case)]:
         script, frames, chip = build()
-        write_case(arguments.out, name, script, frames)
-        print("%-10s %5d frames %5d jobs %4d script lines %3d result sets" % (
-            name, len(frames), len(chip.jobs), len(script.lines), len(chip.result_sets)))
+        if name in released:
+            old_script = released[name][0]
+            if script.render() == old_script.render() and script.render_groups() == old_script.render_groups():
+                continue
+            if name in ("doppler", "hostwrite"):
+                raise ValueError("%s changes with the carrier discriminator, but release 1.4's bench reads "
+                                 "the released case" % name)
+        write_case(root, name, script, frames, BENCH_FRAMES)
+        report("release_1_4/" + name, script, frames, chip)
     print("%.1f s" % (time.time() - begin))
 
 

@@ -113,6 +113,21 @@ class Completion(unittest.TestCase):
         self.assertEqual(self.completions(1), [(19, 10), (219, 11), (419, 12), (620, 13)])
         self.assertEqual(self.completions(-1), [(19, 10), (219, 11), (419, 12), (618, 13)])
 
+    def test_adjustment_over_a_pending_one_is_refused(self):
+        # the adjustment tagged with chip 12 waits until frame 420, and a
+        # second one arrives at frame 223
+        chip = m.Chip()
+        chip.host_write(m.CODE_PHASE_WINDOW, (10 << 16) | 20)
+        chip.host_write(m.TRACK_EN, 1)
+        chip.job = lambda n, channel, index, in_phase, quadrature: None
+        for n in range(223):
+            chip.frame(n, None, None)
+            if n == 221:
+                chip.adjust_arriving.append((0, 1, 12 & 3))
+        chip.adjust_arriving.append((0, -1, 13 & 3))
+        with self.assertRaisesRegex(ValueError, "pending"):
+            chip.frame(223, None, None)
+
 
 class Results(unittest.TestCase):
     def test_window_without_transponders_closes_at_the_tick(self):
@@ -128,6 +143,35 @@ class Loop(unittest.TestCase):
         self.assertEqual(m.magnitude(-(1 << 31), -(1 << 31)), (1 << 31) + (1 << 30))
         self.assertEqual(m.mul(-(1 << 31), -1), -(1 << 31))
         self.assertEqual(m.saturate(70000, 16), 32767)
+
+    def settle(self, signal_degrees, chips=160, drift_degrees=0.0):
+        chip = m.Chip()
+        for address, value in ((m.PLL_SHIFT, 3), (m.KP, 6000), (m.KI, 20), (m.DLL_THRESH, m.MASK32)):
+            chip.host_write(address, value)
+        chip.write_state(0, m.pack(0, 0))
+        chip.write_state(1, m.pack(0, 0))
+        angle = math.radians(signal_degrees)
+        for index in range(chips):
+            sums = [(int(200000 * math.cos(angle)), int(200000 * math.sin(angle)))] * m.TAPS
+            if chip.history_job(0, sums):
+                chip.loop_job(0, index)
+            angle += math.radians(drift_degrees)
+        phase = m.low_word(chip.state[0]) / 2 ** 32 * 2 * math.pi
+        return math.remainder(phase - angle, 2 * math.pi)
+
+    def test_carrier_loop_settles_at_the_signal_phase(self):
+        # the loop starts at 0, so every angle but 30 degrees is more than a
+        # quarter turn away; 0.1 rad allows the 8-bit rotation angle
+        for degrees in (30, 100, 179, 180, -100, -150):
+            self.assertLess(abs(self.settle(degrees)), 0.1, "signal at %d degrees" % degrees)
+
+    def test_carrier_loop_settles_with_an_offset(self):
+        # a carrier 1 degree a chip off the NCO; an error that falls to 0 at
+        # a quarter turn would hold the loop there for hundreds of chips
+        for degrees in (100, 135, 170, -100, -135, -170):
+            for drift in (1.0, -1.0):
+                error = self.settle(degrees, chips=60, drift_degrees=drift)
+                self.assertLess(abs(error), 0.15, "signal at %d degrees, %+.0f degrees a chip" % (degrees, drift))
 
 
 if __name__ == "__main__":

@@ -191,6 +191,10 @@ class Chip:
     estimate in estimate_schedule() confirms for a given scene.
     """
 
+    # Releases 1.1 to 1.3 take Q_P with the sign of I_P. Their benches read
+    # the cases that this rule gives, release 1.4's those of the current one.
+    carrier_sign_of_i = False
+
     def __init__(self):
         self.registers = {INT_COUNT: 2}
         self.code_store = [0] * 256
@@ -309,12 +313,15 @@ class Chip:
         for channel, chip in completions:
             self.job(n, channel, chip, in_phase, quadrature)
 
-    # An adjustment reaches the table at the earliest two frames after its
-    # chip completed, because the job alone takes 200 read cycles after the
-    # sweep. So it never replaces an adjustment that the next sweep applies.
+    # The history takes a job's sums only after a sweep has ended since the
+    # job started, and that sweep has applied any adjustment due at the job's
+    # chip, also when frames stop. An adjustment that meets a pending one
+    # breaks that rule and would move the replica out of step with code_offset.
     def deliver_adjustments(self):
         for channel, delta, tag in self.adjust_arriving:
             entry = self.table[channel]
+            if entry.adjust:
+                raise ValueError("adjustment of channel %d would replace a pending one" % channel)
             entry.adjust = delta
             entry.adjust_tag = tag
         self.adjust_arriving = []
@@ -392,7 +399,14 @@ class Chip:
             entry = self.read_history(channel, tap)
             taps[tap] = (low_word(entry), high_word(entry))
         prompt_i, prompt_q = taps[PROMPT]
-        error_phase = signed32(prompt_q if prompt_i >= 0 else -prompt_q)
+        if prompt_i >= 0:
+            error_phase = signed32(prompt_q)
+        elif self.carrier_sign_of_i:
+            error_phase = signed32(-prompt_q)
+        elif prompt_q < 0:
+            error_phase = signed32(min(prompt_i, prompt_q))
+        else:
+            error_phase = signed32(max(~prompt_i, prompt_q))
         error16 = saturate(error_phase >> (self.register(PLL_SHIFT) & 0x1F), 16)
         phase = signed32(phase + mul(error16, self.gain(KP)))
         freq = signed32(freq + mul(error16, self.gain(KI)))
