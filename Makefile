@@ -5,6 +5,8 @@ BUILD_DIR ?= build/layout
 THREADS ?= 8
 ECO1_DIR := build/eco1
 ECO1_SRC := $(ECO1_DIR)/src
+ECO2_DIR := build/eco2
+ECO2_SRC := $(ECO2_DIR)/src
 
 # CORE PERIOD
 # Empty for the 117.5 MHz part, whose constraints hold its own period. The
@@ -38,6 +40,14 @@ ifneq ($(SPARE_CELLS),)
 export SPARE_CELLS
 endif
 
+# SCAN CHAIN ENDS
+# 1 where no strip of a chain ends on a register loaded straight from an
+# SRAM output (release 1.4)
+SCAN_END_KNOWN ?=
+ifneq ($(SCAN_END_KNOWN),)
+export SCAN_END_KNOWN
+endif
+
 include tools/synth.mk
 include tools/equivalence.mk
 include tools/pnr.mk
@@ -48,6 +58,7 @@ include tools/reset_sim.mk
 include tools/eco.mk
 include tools/grade.mk
 include tools/spares.mk
+include tools/eco2.mk
 
 SIGNOFF_CONFIG := signoff/usbl_chip.toml
 SIGNOFF_OUT ?= build/signoff
@@ -136,26 +147,28 @@ own-checks: gds
 	  SPEF_TYPICAL=$(SIGNOFF_SPEF)/typ_1p20V_25C.spef
 
 # WHOLE SIGN-OFF
-# Releases 1.0 and 1.1, 1.2, and 1.3 run side by side in three lanes, each
-# one step after the other. The patched sources that the last three share
+# Releases 1.0, 1.1 and 1.4's 117.5 MHz part, release 1.2, and release 1.3
+# and 1.4's 130 MHz part run side by side in three lanes, each one step
+# after the other. Each release 1.4 part follows the release whose database
+# its frozen check starts from. The patched sources of releases 1.1 to 1.4
 # are written first. Release 1.0's final database and its extraction are
 # built first in their lane, since the SRAM clock report's bad input reads
 # them.
 SIGNOFF_LANES := signoff-lane-1.0 signoff-lane-1.2 signoff-lane-1.3
 .PHONY: $(SIGNOFF_LANES)
 signoff:
-	$(MAKE) --no-print-directory eco1-sources
+	$(MAKE) --no-print-directory eco1-sources eco2-sources
 	$(MAKE) --no-print-directory -j3 -k $(SIGNOFF_LANES)
 
 signoff-lane-1.0:
 	$(MAKE) --no-print-directory -j1 gds $(BUILD_DIR)/8_final_slow.spef
-	$(MAKE) --no-print-directory -j1 -k signoff-run own-checks timing-report eco1-signoff
+	$(MAKE) --no-print-directory -j1 -k signoff-run own-checks timing-report eco1-signoff eco2-signoff
 
 signoff-lane-1.2:
 	$(MAKE) --no-print-directory -j1 g130-signoff
 
 signoff-lane-1.3:
-	$(MAKE) --no-print-directory -j1 g130s-signoff
+	$(MAKE) --no-print-directory -j1 -k g130s-signoff g130s-eco1-signoff
 
 # WIRE LAYERS
 # Sign-off's top_layer item also counts the pad cells' and bond pads' own
@@ -216,10 +229,14 @@ RELEASE_CONFIG_1.0 = $(SIGNOFF_CONFIG)
 RELEASE_CONFIG_1.1 = $(ECO1_CONFIG)
 RELEASE_CONFIG_1.2 = $(G130_CONFIG)
 RELEASE_CONFIG_1.3 = $(G130S_CONFIG)
+RELEASE_CONFIG_1.4-117 = $(ECO2_CONFIG)
+RELEASE_CONFIG_1.4-130 = $(G130S_ECO1_CONFIG)
 RELEASE_LAYOUT_1.0 = $(BUILD_DIR)
 RELEASE_LAYOUT_1.1 = $(ECO1_LAYOUT)
 RELEASE_LAYOUT_1.2 = $(G130_LAYOUT)
 RELEASE_LAYOUT_1.3 = $(G130S_LAYOUT)
+RELEASE_LAYOUT_1.4-117 = $(ECO2_DIR)/layout
+RELEASE_LAYOUT_1.4-130 = $(G130S_ECO1_DIR)/layout
 RELEASE_CONFIG = $(or $(RELEASE_CONFIG_$(RELEASE)),$(error no release $(RELEASE)))
 RELEASE_GDS = $(or $(RELEASE_LAYOUT_$(RELEASE)),$(error no release $(RELEASE)))/usbl_chip.gds
 EXTRA_OUT := build/extra_rules_$(RELEASE)
@@ -266,6 +283,26 @@ $(ECO1_SRC)/applied: $(ECO1_SRC)/inputs.sha256
 	rm -rf $(ECO1_SRC)/rtl $(ECO1_SRC)/tb $@
 	cp -r rtl tb $(ECO1_SRC)/
 	for patch in $(ECO1_PATCHES); do patch -s -d $(ECO1_SRC) -p1 < $$patch || exit 1; done
+	touch $@
+
+# RELEASE 1.4
+# The functional repair of both parts: release 1.1's patched sources with
+# the patches of eco/release_1_4/ applied on top, in a copy under
+# build/eco2/src. Release 1.1's copy stays as it is.
+ECO2_PATCHES := $(sort $(wildcard eco/release_1_4/*.patch))
+
+.PHONY: eco2-sources
+eco2-sources: $(ECO2_SRC)/applied
+
+$(ECO2_SRC)/inputs.sha256: FORCE
+	@mkdir -p $(@D)
+	@new=$@.new.$$$$; sha256sum $(ECO1_PATCHES) $(ECO2_PATCHES) rtl/*.v tb/* > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
+
+$(ECO2_SRC)/applied: $(ECO2_SRC)/inputs.sha256
+	rm -rf $(ECO2_SRC)/rtl $(ECO2_SRC)/tb $@
+	cp -r rtl tb $(ECO2_SRC)/
+	for patch in $(ECO1_PATCHES) $(ECO2_PATCHES); do patch -s -d $(ECO2_SRC) -p1 < $$patch || exit 1; done
 	touch $@
 
 # The ECO's whole sign-off, on the changed layout of release 1.0's database,
@@ -320,7 +357,8 @@ eco1-bench: eco1-sources
 # final database.
 CI_DIR := build/ci
 CI_STEPS := ci-model ci-bench ci-eco1-bench ci-bench-bad-input ci-place ci-early ci-floorplan ci-equivalence \
-  ci-g130-bench ci-g130-place ci-g130-early ci-g130-equivalence ci-g130s-place ci-g130s-early ci-g130s-equivalence
+  ci-eco2-bench ci-eco2-place ci-eco2-early ci-eco2-equivalence \
+  ci-g130s-eco1-bench ci-g130s-eco1-place ci-g130s-eco1-early ci-g130s-eco1-equivalence
 CI_RUNS := $(addprefix run-,$(CI_STEPS))
 .PHONY: $(CI_STEPS) $(CI_RUNS)
 
@@ -352,13 +390,14 @@ run-ci-place: run-ci-bench-bad-input
 run-ci-early: run-ci-place
 run-ci-floorplan: run-ci-early
 run-ci-equivalence: run-ci-floorplan
-run-ci-g130-bench: run-ci-bench
-run-ci-g130-place: run-ci-g130-bench
-run-ci-g130-early: run-ci-g130-place
-run-ci-g130-equivalence: run-ci-g130-early
-run-ci-g130s-place: run-ci-g130-equivalence
-run-ci-g130s-early: run-ci-g130s-place
-run-ci-g130s-equivalence: run-ci-g130s-early
+run-ci-eco2-place: run-ci-equivalence
+run-ci-eco2-early: run-ci-eco2-place
+run-ci-eco2-equivalence: run-ci-eco2-early
+run-ci-eco2-bench: run-ci-bench
+run-ci-g130s-eco1-bench: run-ci-eco2-bench
+run-ci-g130s-eco1-place: run-ci-g130s-eco1-bench
+run-ci-g130s-eco1-early: run-ci-g130s-eco1-place
+run-ci-g130s-eco1-equivalence: run-ci-g130s-eco1-early
 
 # STEPS
 ci-model: model-test cases-check
@@ -384,28 +423,31 @@ ci-floorplan: check-floorplan
 
 ci-equivalence: equivalence-placed
 
-# The 130 MHz grade: its lock check and its bench at 7.69 ns, its flow
-# through global placement with the early sign-off, and the equivalence of
-# that placed netlist with release 1.1's RTL.
-ci-g130-bench: eco1-sources
-	signoff run $(G130_CONFIG) -j $(CI_BENCH_CORES) --only lock,design,bench --out $(CI_DIR)/signoff_g130_bench
+# Release 1.4, both parts: the bench with its coverage and mutants at
+# 8.51 ns and the bench at 7.69 ns, each part's flow through global
+# placement (the 130 MHz part's with its spare stage and the spare report on
+# that database) with its early sign-off, and the equivalence of that placed
+# netlist with the repaired RTL. Releases 1.2 and 1.3 share these stages
+# with the 130 MHz part and are left to make signoff.
+ci-eco2-bench: eco2-sources
+	signoff run $(ECO2_CONFIG) -j $(CI_BENCH_CORES) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff_eco2_bench
 
-ci-g130-place: g130-place
+ci-eco2-place: eco2-place
 
-ci-g130-early:
-	$(MAKE) --no-print-directory g130-early G130_EARLY_OUT=$(CI_DIR)/signoff_g130_early
+ci-eco2-early:
+	$(MAKE) --no-print-directory eco2-early ECO2_EARLY_OUT=$(CI_DIR)/signoff_eco2_early
 
-ci-g130-equivalence: g130-equivalence-placed
+ci-eco2-equivalence: eco2-equivalence-placed
 
-# Release 1.3: the grade's flow through placement with the spare stage, the
-# spare report on that database, its early sign-off and the equivalence of
-# its netlist with release 1.1's RTL.
-ci-g130s-place: g130s-spare-report-placed
+ci-g130s-eco1-bench: eco2-sources
+	signoff run $(G130S_ECO1_CONFIG) -j $(CI_BENCH_CORES) --only design,bench --out $(CI_DIR)/signoff_g130s_eco1_bench
 
-ci-g130s-early:
-	$(MAKE) --no-print-directory g130s-early G130S_EARLY_OUT=$(CI_DIR)/signoff_g130s_early
+ci-g130s-eco1-place: g130s-eco1-spare-report-placed
 
-ci-g130s-equivalence: g130s-equivalence-placed
+ci-g130s-eco1-early:
+	$(MAKE) --no-print-directory g130s-eco1-early G130S_ECO1_EARLY_OUT=$(CI_DIR)/signoff_g130s_eco1_early
+
+ci-g130s-eco1-equivalence: g130s-eco1-equivalence-placed
 
 $(BUILD_DIR)/5_place.v: $(BUILD_DIR)/5_place.odb
 	echo 'read_db $(abspath $<); write_verilog -remove_cells {sg13g2_Filler200 sg13g2_Filler400 sg13g2_Filler1000 sg13g2_Filler2000 sg13g2_Filler4000 sg13g2_Filler10000 sg13g2_Corner bondpad_70x70} $(abspath $@)' > $(BUILD_DIR)/5_place_v.tcl

@@ -477,3 +477,79 @@ risks then showed in r27 as well: three SRAM branches on one clock leaf
 broke the fanout limit, and one SRAM stood 0.712 ns ahead of the latest
 register against the 0.7 ns skew limit. The early SRAM clock and its trim
 were changed for both (runs/r26_r31_release_1_3.rst), and r28 passes.
+
+Release 1.4 review
+------------------
+
+The repairs of release 1.4 (specification, section Release 1.4) changed the
+loop engine's carrier error, the correlator's scheduling and completion
+rules and the ADC gain reset, so they had a review of their own against the
+specification, the Interface document and the RTL patch. The specification
+was fixed as given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 29 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - C1
+     - The first carrier error past a quarter turn was ``|I_P|`` with the
+       sign of ``Q_P``, which falls to 0 at a quarter turn with the same
+       slope as at lock. With a carrier 1 degree a chip off the NCO
+       (13.9 Hz), a loop starting 100 degrees from its signal (PLL_SHIFT 3,
+       KP 6000, KI 20) stays near a quarter turn for 339 updates, and with
+       KI 0 for good. The array phase and the bearing follow it.
+     - high
+     - Past a quarter turn the error is the larger of ``|I_P|`` and
+       ``|Q_P|`` with the sign of ``Q_P``, at least 0.7 of the amplitude
+       and continuous at a quarter turn.
+     - Model check ``test_carrier_loop_settles_with_an_offset`` (starts 100
+       to 170 degrees either side, plus and minus 1 degree a chip), which
+       fails on the first error at 1.62 rad. Bench run ``carrier_lock``.
+   * - C2
+     - While ``CTRL.adc_reset`` stops the frames, the chip whose job
+       started after the last sweep waits in the holding bank. A host that
+       restarts its channel in the stop (code-phase write, loop state
+       words) then gets that old chip rotated by the new phase and counted
+       as the first chip of the new integration after the release, where
+       release 1.1 had finished it before the host's next SPI frame.
+     - medium
+     - A code-phase write drops every chip of its channel that the history
+       has not taken: waiting, in the tap array or in the holding bank.
+       The Interface's Resets section names the held chip.
+     - Bench run ``adjust_stop`` with its restart in the stop.
+   * - C3
+     - In an overrun, a completion renews the candidate's chip in the
+       middle of a sweep, and its job can start right after the channel's
+       visit. That sweep's end then counts for the new job, so with the
+       frames stopped after it the history takes the sums before the next
+       sweep applies the adjustment due at that chip.
+     - low
+     - A candidate renewed by a completion starts only after the sweep's
+       end.
+     - None: the case needs an overrun, which the cycle budgets rule out in
+       the specified workload. Held by the rule's statement in the
+       specification, section Completion.
+   * - C4
+     - The loop engine section said that every ``delta`` counted in
+       ``code_offset`` moves the replica, but a code-phase write clears a
+       pending adjustment that ``code_offset`` already holds.
+     - low
+     - The sentence names the code-phase write.
+     - None: wording.
+
+The review found no fault in the carrier error's RTL against the
+specification, ``~I_P`` at -2^31, host writes against the sweep and the
+candidate, the history's wait while frames run (a sweep ends every 117.5
+or 130 cycles, a job takes at least 208), the cycle budgets and the sample
+buffer depth, ``INT_COUNT`` 0 and 1, deadlock with the history waiting
+(the history is idle then, so the host is still granted), a stop of any
+length or a release in mid-frame, a soft reset in the stop, or the gain
+lines' reset. It could not decide the gain on the lines at the first
+conversion when ``adc_clk`` stops during the reset and the host writes
+``ADC_GAIN`` in the stop; the Interface does not say whether ``adc_clk``
+runs then.

@@ -423,11 +423,10 @@ The grade's measured figures and sign-off result are given in the README,
 section Release 1.2, with the run that made each, and in the run records
 under runs/.
 
-Release 1.3: production database with spare cells
---------------------------------------------------
+Release 1.3: database with spare cells
+--------------------------------------
 
-``usbl_chip_130-spares`` is the production database of the 130 MHz part:
-release 1.2's function, constraints and pad ring laid out again with 92
+``usbl_chip_130-spares`` is release 1.2's function, constraints and pad ring laid out again with 92
 spare clusters, so that a later functional change can be made in the metal
 and via layers alone. Die, outline, bond pads and pin order are release
 1.1's, as for release 1.2, so both parts keep one footprint. The part runs
@@ -486,6 +485,36 @@ unchanged.
 
 The chains of release 1.3 are its own (984 to 985 registers, the spare
 flops included), so patterns made for releases 1.1 and 1.2 do not fit it.
+
+Release 1.4: repaired function, production databases
+-----------------------------------------------------
+
+Release 1.4 gives both parts a repaired function (specification, section
+Release 1.4). ``usbl_chip-eco2`` is the production database of the
+117.5 MHz part and ``usbl_chip_130-spares-eco1`` that of the 130 MHz part.
+Each is a new layout in its predecessor's pad ring, outline, bond pads and
+pin order, so each die drops into the same board as the one it replaces.
+Hosts tell the releases apart by ``REVISION``, which reads 0x00010004 on
+both parts of release 1.4 (Interface, section Registers).
+
+What a host sees differently from releases 1.1 to 1.3:
+
+* A carrier loop settles at its signal's phase from any start, so no
+  element needs to be restarted near its phase to avoid a half-turn lock.
+* A code-phase write to a channel whose chip waits drops that chip, and the
+  correlator goes on with the other channels in the same sweep.
+* While ``CTRL.adc_reset`` stops the frames, finished sums wait in the
+  holding bank, so ``CHIPS_SERVED`` and the loop updates pause until the
+  first sweep after the release. No code adjustment is lost, and range
+  keeps no offset.
+* ``adc_gain`` holds ``ADC_GAIN`` through ``CTRL.adc_reset``.
+
+The 130 MHz part keeps a complete set of spare clusters, placed as in
+release 1.3, with the same rules for metal-only changes, and ``make views
+RELEASE=1.4`` writes both parts' views (``build/views_eco2`` and
+``build/views_g130s_eco1``) with the 130 MHz part's spare list. Both parts'
+chains are their own, so scan patterns are made again from each part's
+chain definition.
 
 Open items
 ----------

@@ -120,9 +120,27 @@ set tree_rank [dict create adc 0 a 1 b 1 spi 2]
 # No strip ends on a spare flop. Its reset is tied off, so a spare flop on a
 # clock that stands still after reset (the SPI clock) stays unknown, and at
 # a chain's end it would drive scan_out unknown in function. The last other
-# unit of the same tree takes its place.
+# unit of the same tree takes its place. With SCAN_END_KNOWN set, the same
+# holds for a register that loads an SRAM output every cycle, which is
+# unknown until the SRAM is first read.
 proc is_spare_unit {unit} {
-  return [string match spare_* [lindex $unit 4 0]]
+  if {[string match spare_* [lindex $unit 4 0]]} {
+    return 1
+  }
+  set name [lindex $unit 4 end]
+  if {![info exists ::env(SCAN_END_KNOWN)] || $::env(SCAN_END_KNOWN) eq ""} {
+    return 0
+  }
+  set data [[[ord::get_db_block] findInst $name] findITerm D]
+  if {$data eq "NULL" || [$data getNet] eq "NULL"} {
+    return 0
+  }
+  foreach iterm [[$data getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+      return 1
+    }
+  }
+  return 0
 }
 
 proc order_strip {strip} {
