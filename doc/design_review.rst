@@ -521,7 +521,7 @@ was fixed as given below.
      - A code-phase write drops every chip of its channel that the history
        has not taken: waiting, in the tap array or in the holding bank.
        The Interface's Resets section names the held chip.
-     - Bench run ``adjust_stop`` with its restart in the stop.
+     - Bench run ``restart_stop``.
    * - C3
      - In an overrun, a completion renews the candidate's chip in the
        middle of a sweep, and its job can start right after the channel's

@@ -349,3 +349,70 @@ on them:
   391.2 um from a complete cluster, and 17 cells missing), and it failed
   on the real final database of r28 until it traced scan enables through
   the delay cells and inverter pairs that repair puts on them.
+
+Release 1.4
+-----------
+
+Release 1.4's bench is release 1.1's with five scenarios added for the
+four repaired faults, written from the specification. Each runs as the
+second scenario of a run of its theme, after a chip reset, so the bench
+keeps twelve runs:
+
+* ``test=fullscale,also=carrier_lock``: one transponder, element phases
+  80 + 20 e degrees, loops from 0. After 40 chips every element is within
+  0.1 rad of its signal and ``A`` within 0.05 rad of the 20 degree spacing.
+* ``test=overrun,also=candidate_drop``: a code-phase write to a waiting
+  channel 30 cycles into a sweep, with one transponder and with twelve.
+  Every other chip is served, with no overrun.
+* ``test=resets,also=adjust_stop``: ``CTRL.adc_reset`` 90 cycles after the
+  load of the frame that completes a tagged chip, held 6 frames. Each
+  channel's code phase moves exactly as its ``code_offset``.
+* ``test=windows,also=restart_stop``: the ``adjust_stop`` case with
+  ``CTRL.adc_reset`` 90 cycles after the load of a frame in which channel 0
+  completes a chip. In the stop, the chip is seen taken by a job and not
+  integrated, and the host writes channel 0's code phase (next completion
+  150 frames after the release) and loop state words 0 and 1 (count 0).
+  20 frames after the release both words read as written. The same
+  code-phase write then lands during the job of channel 0's next chip,
+  with the frames running, and again neither word changes.
+* ``test=adc,also=gain_reset``: ``ADC_GAIN`` 5 stays on ``adc_gain``
+  through ``CTRL`` = 2 and at every ADC clock edge of the first
+  convert-start pulse after it.
+
+Each scenario passes on release 1.4's RTL at 8.51 ns and at 7.69 ns. The
+first four fail on release 1.1's RTL at both periods. ``restart_stop``
+depends on release 1.4's sweep rule to hold the chip, so on release 1.1's
+RTL it fails only at its check in the stop (the chip is already
+integrated, at 8.51 ns). It fails at both periods on release 1.4's RTL
+with the drop removed (sums enter the holding bank and stay there whatever
+the host writes), and with either half of it removed. Without the holding
+bank's drop the restart in the stop fails, and without the tap array's
+drop the restart during the job. The sign-off configurations plant each
+fault back into the repaired sources as a ``[[fault]]`` that the bench
+must catch. The scenes that the new carrier error changes (workload,
+meeting, fullscale) have release 1.4 cases of their own, which the model
+writes beside the released ones. The model checks the carrier error from
+starts beyond a quarter turn, half a turn included, with and without a
+carrier offset of 1 degree a chip, and refuses an adjustment delivered
+over a pending one.
+
+Weaknesses of these scenarios:
+
+* The status run's loop word 2 has ``|Q_P| > |I_P|``, so it cannot tell
+  the new error from ``Q_P`` alone. ``carrier_lock`` covers those
+  branches: elements 4 to 7 start past a quarter turn, and element 5
+  exactly half a turn away.
+* ``candidate_drop`` and ``adjust_stop`` hit their faults only if the host
+  access lands in a narrow window of the sweep. The failure on release
+  1.1's RTL at both periods shows that it does; on release 1.4 nothing
+  checks that the window was hit.
+* The second scenario of a run inherits the first one's SRAM contents.
+  Each writes the state that it depends on.
+* ``restart_stop`` checks in the stop that channel 0's chip is in the
+  correlator, but on release 1.4 nothing checks that its write during the
+  next job met that job in the tap array and not in the holding bank. The
+  failure with the tap array's drop removed, at both periods, shows that
+  it did.
+* The twelve runs take about 55 s, over the 40 s that the sign-off asks
+  for, of which ``carrier_lock`` (40 chips) is about 14 s and
+  ``restart_stop`` about 2 s.

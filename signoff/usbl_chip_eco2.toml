@@ -209,7 +209,8 @@ reason = "The table index is a[5:0] or 64 - a[5:0], so it never exceeds 64."
 # RELEASE 1.1 AND 1.4 FAULTS
 # Each plants a fault back into the build's copy of the repaired sources,
 # where no mutant of the draw lands, and the release run must fail: release
-# 1.1's three, and the four faults that release 1.4 repairs.
+# 1.1's three, the four faults that release 1.4 repairs, and the release 1.4
+# review's held chip (C2).
 [[fault]]
 name = "sync_ctrl_alias"
 build = "sed -i 's/(request_address == ADDRESS_SYNC_CTRL)/(request_address[4:0] == ADDRESS_SYNC_CTRL[4:0])/' build/eco2/src/rtl/control.v"
@@ -244,3 +245,8 @@ fails = "bench:run/test=resets,also=adjust_stop"
 name = "gain_on_adc_reset"
 build = "sed -i 's/\\.rst_n(rst_por_n),/.rst_n(rst_n),/; s/negedge rst_por_n/negedge rst_n/; s/if (!rst_por_n)/if (!rst_n)/' build/eco2/src/rtl/adc_rx.v"
 fails = "bench:run/test=adc,also=gain_reset"
+
+[[fault]]
+name = "open_chips_kept"
+build = "sed -i \"s/sums_valid <= !(job_dropped || job_write);/sums_valid <= 1'b1;/; s/end else if (sums_taken || bank_write) begin/end else if (sums_taken) begin/\" build/eco2/src/rtl/correlator.v"
+fails = "bench:run/test=windows,also=restart_stop"

@@ -67,7 +67,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=registers",
-      "+test=windows",
+      "+test=windows +also=restart_stop",
       "+test=status",
       "+test=resets +also=adjust_stop",
       "+test=adc +also=gain_reset",

@@ -18,7 +18,7 @@
      expect_entry(STATE_STORE_BASE, 4 * 11 + 1, 64'h000000FF_00000000, "limits: channel 11 code offset steps by -1, count cleared");
      expect_entry(STATE_STORE_BASE, 4 * 12 + 1, 64'h00000201_00000000, "limits: channel 12 code offset steps by +1, count cleared");
      expect_entry(STATE_STORE_BASE, 4 * 11, 64'h0, "limits: channel 11 loop word 0 unchanged with KP and KI 0");
-@@ -2127,6 +2127,307 @@
+@@ -2127,6 +2127,380 @@
  
    `include "workload.svh"
  
@@ -153,6 +153,36 @@
 +    spi_write(ADDRESS_TRACK_EN, 32'h0);
 +  endtask
 +
++  // ADC RESET AT A POINT OF A FRAME
++  task automatic adc_stop_after_load(input integer frame, input real cycles, output real landed);
++    integer wait_count;
++    adc_stop_expected = 1'b1;
++    fork
++      spi_write_after_load(frame, cycles, ADDRESS_CTRL, 32'h2, landed);
++      begin
++        @(spi_request);
++        wait_count = 0;
++        while (adc_cycle >= 0 && wait_count < 60) begin
++          @(adc_cycle_started);
++          wait_count = wait_count + 1;
++        end
++        adc_idle_expected = 1'b1;
++      end
++    join
++  endtask
++
++  task automatic adc_stop_release(output integer release_loads);
++    fork
++      spi_write(ADDRESS_CTRL, 32'h0);
++      begin
++        @(spi_request);
++        adc_idle_expected = 1'b0;
++        adc_stop_expected = 1'b0;
++        release_loads = adc_loads;
++      end
++    join
++  endtask
++
 +  // RUN: ADJUST STOP
 +  // The case's script ends after each channel's first integration,
 +  // whose adjustment applies after frame k, the completion that ends the
@@ -170,7 +200,6 @@
 +    integer      completion;
 +    integer      stop_frame;
 +    integer      release_loads;
-+    integer      wait_count;
 +    integer      moved;
 +    integer      offset;
 +    real         landed;
@@ -189,32 +218,12 @@
 +    while ((completion + 1) % 200 != phase[0])
 +      completion = completion + 1;
 +    stop_frame = completion + 200;
-+    adc_stop_expected = 1'b1;
-+    fork
-+      spi_write_after_load(stop_frame, ADJUST_STOP_CYCLES, ADDRESS_CTRL, 32'h2, landed);
-+      begin
-+        @(spi_request);
-+        wait_count = 0;
-+        while (adc_cycle >= 0 && wait_count < 60) begin
-+          @(adc_cycle_started);
-+          wait_count = wait_count + 1;
-+        end
-+        adc_idle_expected = 1'b1;
-+      end
-+    join
++    adc_stop_after_load(stop_frame, ADJUST_STOP_CYCLES, landed);
 +    note($sformatf("adjust_stop: CTRL.adc_reset requested %0.1f cycles after frame %0d loaded", landed, stop_frame));
 +
 +    // held for six frames
 +    #(spi_request_time + 6000.0 - SPI_WRITE_REQUEST_NS - $realtime);
-+    fork
-+      spi_write(ADDRESS_CTRL, 32'h0);
-+      begin
-+        @(spi_request);
-+        adc_idle_expected = 1'b0;
-+        adc_stop_expected = 1'b0;
-+        release_loads = adc_loads;
-+      end
-+    join
++    adc_stop_release(release_loads);
 +    spi_write(ADDRESS_DLL_THRESH, 32'hFFFFFFFF);
 +    wait_frames(stop_frame + 1 + 620);
 +
@@ -235,6 +244,70 @@
 +            $sformatf("adjust_stop: channel %0d code phase moved %0d samples (mod 200) for a code_offset of %0d",
 +                      element, moved, offset));
 +    end
++  endtask
++
++  // RUN: RESTART STOP
++  // The adjust_stop case, with CTRL.adc_reset requested after the load of
++  // frame k, in which channel 0 completes a chip. That chip's job starts
++  // after frame k's sweep, so its sums wait in the correlator through the
++  // stop. The host restarts channel 0 in the stop, and the held chip must
++  // not reach the history after the release. The same write, requested
++  // during the job of channel 0's next chip with the frames running, must
++  // drop that chip in the tap array.
++  localparam logic [63:0] RESTART_LOOP_WORD0 = 64'h00400000_12345678;   // freq, phase
++  localparam logic [63:0] RESTART_LOOP_WORD1 = 64'h0;
++  localparam integer      RESTART_CHIP = 100;
++  localparam real         RESTART_JOB_CYCLES = 70.0;   // request edge after the next frame's load edge
++
++  task automatic run_restart_stop;
++    logic [31:0] value;
++    logic [31:0] waiting;
++    logic [31:0] code_phase;
++    logic [63:0] entry;
++    logic [31:0] served;
++    integer      stop_frame;
++    integer      release_loads;
++    integer      completion;
++    real         landed;
++
++    workload_execute("tests/cases/release_1_4/adjust_stop");
++    spi_read(CODE_PHASE_BASE, value);
++    stop_frame = adc_loads - loads_at_core_reset + 8;   // its write starts 5 frames ahead
++    while ((stop_frame + 1) % 200 != value[7:0])
++      stop_frame = stop_frame + 1;
++    adc_stop_after_load(stop_frame, ADJUST_STOP_CYCLES, landed);
++    note($sformatf("restart_stop: CTRL.adc_reset requested %0.1f cycles after frame %0d loaded", landed, stop_frame));
++
++    // Channel 0's chip taken by a job and not yet integrated, channel 1's waiting
++    spi_read(CODE_PHASE_BASE, value);
++    spi_read(CODE_PHASE_BASE + 15'd1, waiting);
++    read_entry(STATE_STORE_BASE, 1, entry);
++    check(value[31] == 1'b0 && waiting[31] == 1'b1 && entry[15:0] == 16'd0,
++          $sformatf("restart_stop: in the stop, ready %b on channel 0 and %b on channel 1, channel 0 count %0d, expected 0, 1 and 0",
++                    value[31], waiting[31], entry[15:0]));
++
++    // Restart with the next completion 150 frames after the release
++    code_phase = 32'(RESTART_CHIP) << 16 | 32'((stop_frame + 152) % 200);
++    spi_write(CODE_PHASE_BASE, code_phase);
++    write_entry(STATE_STORE_BASE, 0, RESTART_LOOP_WORD0);
++    write_entry(STATE_STORE_BASE, 1, RESTART_LOOP_WORD1);
++    adc_stop_release(release_loads);
++    wait_frames(release_loads - loads_at_core_reset + 20);
++
++    read_expect(CODE_PHASE_BASE, code_phase, 32'hFFFFFFFF, "restart_stop: channel 0 code phase as written, no completion since");
++    expect_entry(STATE_STORE_BASE, 0, RESTART_LOOP_WORD0, "restart_stop: channel 0 loop word 0, held chip dropped");
++    expect_entry(STATE_STORE_BASE, 1, RESTART_LOOP_WORD1, "restart_stop: channel 0 loop word 1, held chip dropped");
++
++    // Same write during the job of channel 0's next chip. The frame monitor
++    // counts the frame that the stop cut short, so its count is one ahead.
++    completion = stop_frame + 152;
++    spi_read(ADDRESS_CHIPS_SERVED, served);
++    spi_write_after_load(completion + 1, RESTART_JOB_CYCLES, CODE_PHASE_BASE, code_phase, landed);
++    note($sformatf("restart_stop: channel 0 written %0.1f cycles after the load that follows its completion", landed));
++    wait_frames(completion + 21);
++    read_expect(ADDRESS_CHIPS_SERVED, served + 32'd1, 32'hFFFFFFFF, "restart_stop: channel 0's dropped job counted as served");
++    expect_entry(STATE_STORE_BASE, 0, RESTART_LOOP_WORD0, "restart_stop: channel 0 loop word 0, job dropped in the tap array");
++    expect_entry(STATE_STORE_BASE, 1, RESTART_LOOP_WORD1, "restart_stop: channel 0 loop word 1, job dropped in the tap array");
 +  endtask
 +
 +  // RUN: GAIN RESET
@@ -326,7 +399,7 @@
    // WATCHDOG
    realtime watchdog_limit = 3000000.0;
  
-@@ -2139,27 +2440,70 @@
+@@ -2139,27 +2513,72 @@
    end
  
    // DISPATCH
@@ -335,7 +408,7 @@
  
 +  function automatic bit datapath_run(input string name);
 +    return name == "workload" || name == "fullscale" || name == "meeting" || name == "doppler" || name == "hostwrite"
-+           || name == "carrier_lock" || name == "adjust_stop";
++           || name == "carrier_lock" || name == "adjust_stop" || name == "restart_stop";
 +  endfunction
 +
 +  function automatic realtime run_limit(input string name);
@@ -349,6 +422,7 @@
 +      "carrier_lock":   return 10000000.0;
 +      "candidate_drop": return 4000000.0;
 +      "adjust_stop":    return 4000000.0;
++      "restart_stop":   return 2000000.0;
 +      default:          return 3000000.0;
 +    endcase
 +  endfunction
@@ -357,7 +431,8 @@
 +  // that may follow +also. Each run task is then called from one place,
 +  // because a second call site makes the bench build many times slower.
 +  function automatic bit late_run(input string name);
-+    return name == "carrier_lock" || name == "candidate_drop" || name == "adjust_stop" || name == "gain_reset";
++    return name == "carrier_lock" || name == "candidate_drop" || name == "adjust_stop" || name == "restart_stop"
++           || name == "gain_reset";
 +  endfunction
 +
 +  function automatic bit known_run(input string name);
@@ -409,7 +484,7 @@
      adc_clock_run = !adc_clock_run_by_workload;
  
      // The status run converts a constant full-scale sample on every lane
-@@ -2185,6 +2529,8 @@
+@@ -2185,6 +2604,8 @@
      spi_cs_n = 1'b1;
      #200;
  
@@ -418,7 +493,7 @@
      case (test_name)
        "registers": run_registers;
        "windows":   run_windows;
-@@ -2198,7 +2544,18 @@
+@@ -2198,7 +2619,19 @@
        "doppler":   run_doppler;
        "hostwrite": run_hostwrite;
        "release":   run_release;
@@ -433,6 +508,7 @@
 +      "carrier_lock":   run_carrier_lock;
 +      "candidate_drop": run_candidate_drop;
 +      "adjust_stop":    run_adjust_stop;
++      "restart_stop":   run_restart_stop;
 +      "gain_reset":     run_gain_reset;
 +      default:          ;
      endcase
