@@ -46,9 +46,14 @@ eco2-own-checks: eco2-simulations
 	python3 scripts/check_wire_layers.py $(ECO2_DIR)/layout/8_final.def
 	python3 scripts/clock_gating.py $(ECO2_DIR)/layout/8_final.v
 
-# Run with the overrides, so that the grade's check variables name build/eco2
+# Run with the overrides, so that the grade's variables name build/eco2 and
+# the stages' settings, and so their stamps, stay as the part was built.
+.PHONY: eco2-part-views
 eco2-part-checks:
 	$(MAKE) --no-print-directory -k checks spi-output-hold $(G130_CHECK_VARS)
+
+eco2-part-views:
+	$(MAKE) --no-print-directory views-1.0 $(G130_VARS) VIEWS_DIR=build/views_eco2
 
 # SPARE REPORT
 # Release 1.3's spare report on the 130 MHz part's new placed and final
@@ -87,8 +92,7 @@ g130s-eco1-signoff: g130s-eco1-gds
 # make views RELEASE=1.4: both parts' views, with the 130 MHz part's spare list
 .PHONY: views-1.4
 views-1.4: eco2-gds g130s-eco1-spare-report
-	$(MAKE) --no-print-directory views-1.0 BUILD_DIR=$(ECO2_DIR)/layout NETLIST=$(ECO2_DIR)/synth/chip/usbl_chip.v \
-	  VIEWS_DIR=build/views_eco2
+	$(MAKE) --no-print-directory eco2-part-views $(ECO2_OVERRIDES)
 	$(MAKE) --no-print-directory views-1.2 $(G130S_ECO1_OVERRIDES) G130_PERIOD=$(G130_PERIOD)
 	cp $(G130S_ECO1_LAYOUT)/spare_cells_final.txt build/views_g130s_eco1/spare_cells.txt
 
