@@ -250,13 +250,14 @@ extra-rules:
 	grep -q '^extra_rules = true' $(EXTRA_OUT)/usbl_chip_extra.toml
 	signoff run $(EXTRA_OUT)/usbl_chip_extra.toml --only drc --out $(EXTRA_OUT)/run
 
-strict-antenna: $(RELEASE_GDS) strict-antenna-bad-input
+strict-antenna: strict-antenna-bad-input
+	$(MAKE) --no-print-directory $(RELEASE_GDS)
 	mkdir -p $(ANTENNA_OUT)
 	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
 	  -e "s|^ *script_dir = .*|script_dir = '$(DECK_DIR)'|" $(DECK_DIR)/antenna.drc > $(ANTENNA_OUT)/strict.drc
 	test $$(grep -c 'area(d) > 0.16 ? 0 :' $(ANTENNA_OUT)/strict.drc) -gt 0
 	rm -f $(ANTENNA_OUT)/antenna.lyrdb
-	klayout -b -r $(ANTENNA_OUT)/strict.drc -rd input=$(abspath $<) -rd topcell=usbl_chip \
+	klayout -b -r $(ANTENNA_OUT)/strict.drc -rd input=$(abspath $(RELEASE_GDS)) -rd topcell=usbl_chip \
 	  -rd report=$(abspath $(ANTENNA_OUT))/antenna.lyrdb > $(ANTENNA_OUT)/klayout.log 2>&1
 	python3 scripts/count_markers.py $(ANTENNA_OUT)/antenna.lyrdb
 
