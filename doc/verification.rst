@@ -353,8 +353,9 @@ on them:
 Release 1.4
 -----------
 
-Release 1.4's bench is release 1.1's with five scenarios added for the
-four repaired faults, written from the specification. Each runs as the
+Release 1.4's bench is release 1.1's with five scenarios added, one for
+each repaired fault and one for the release 1.4 review's held chip (C2),
+written from the specification. Each runs as the
 second scenario of a run of its theme, after a chip reset, so the bench
 keeps twelve runs:
 
@@ -413,6 +414,6 @@ Weaknesses of these scenarios:
   next job met that job in the tap array and not in the holding bank. The
   failure with the tap array's drop removed, at both periods, shows that
   it did.
-* The twelve runs take about 55 s, over the 40 s that the sign-off asks
-  for, of which ``carrier_lock`` (40 chips) is about 14 s and
+* The twelve runs take about 55 s on a quiet machine and 72 s in run r34,
+  over the 40 s that the sign-off asks for, of which ``carrier_lock`` (40 chips) is about 14 s and
   ``restart_stop`` about 2 s.

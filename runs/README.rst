@@ -68,6 +68,12 @@ r28    5acf22c  1.3 GDS and   +0.452    0        +0.098   n/r       0      0.914
 r30    5acf22c  make          n/r       n/r      n/r      n/r       n/r    n/r
                 signoff,
                 stopped
+r32    working  1.4 trials,   +0.591    0        +0.039   n/r       0      0.892
+       tree     GDS, 3 pairs  +0.482             +0.099                    0.914
+r33    4bc02f4  1.4 sign-off  +0.591    0        +0.039   n/r       0      0.892
+                (both parts)  +0.482             +0.099                    0.914
+r34    b0c1316  1.4 bench,    n/a       n/a      n/a      n/a       n/a    n/a
+                faults
 =====  =======  ============  ========  =======  =======  ========  =====  ===============
 
 signoff.csv holds the figures of the last whole sign-off run of each
@@ -106,7 +112,8 @@ r06_signoff_open.rst, r07_extra_rules.rst, r08_second_review.rst,
 r09_tie_cells.rst, r11_eco.rst, r12_release.rst,
 r13_rebuild.rst, r14_r16_release_1_1.rst, r17_r19_release_1_1_eco.rst,
 r20_r21_replaced_machine.rst, r22_r25_release_1_2.rst,
-r26_r31_release_1_3.rst. r08 is the
+r26_r31_release_1_3.rst, r32_r34_release_1_4.rst (release 1.4's rows
+give the 117.5 MHz part first, the 130 MHz part below). r08 is the
 whole sign-off of the r07 layout again, with the bench runs of the second
 plan review. r09 places the SRAMs' tie cells in their channels, which
 clears the floorplan check's last miss, and r10 signs off r09's layout

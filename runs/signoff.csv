@@ -27,6 +27,20 @@ usbl_chip-eco1,setup_slack_ns,0.713452
 usbl_chip-eco1,synth_cells,38312
 usbl_chip-eco1,timed_endpoints,83754
 usbl_chip-eco1,wire_length_um,3.88562e+06
+usbl_chip-eco2,bench_sweep_cycles,20141
+usbl_chip-eco2,cell_area_um2,891598
+usbl_chip-eco2,core_area_um2,4.12045e+06
+usbl_chip-eco2,die_area_um2,7.6176e+06
+usbl_chip-eco2,excepted_endpoints,47590
+usbl_chip-eco2,exceptions,29
+usbl_chip-eco2,hold_slack_ns,0.039304
+usbl_chip-eco2,max_delays_ns,8.5
+usbl_chip-eco2,period_ns,8.51
+usbl_chip-eco2,power_mw,24.7133
+usbl_chip-eco2,setup_slack_ns,0.591268
+usbl_chip-eco2,synth_cells,38444
+usbl_chip-eco2,timed_endpoints,83799
+usbl_chip-eco2,wire_length_um,3.93528e+06
 usbl_chip_130,bench_sweep_cycles,20123
 usbl_chip_130,cell_area_um2,893367
 usbl_chip_130,core_area_um2,4.12045e+06
@@ -55,3 +69,17 @@ usbl_chip_130-spares,setup_slack_ns,0.452019
 usbl_chip_130-spares,synth_cells,38569
 usbl_chip_130-spares,timed_endpoints,84218
 usbl_chip_130-spares,wire_length_um,3.8474e+06
+usbl_chip_130-spares-eco1,bench_sweep_cycles,20123
+usbl_chip_130-spares-eco1,cell_area_um2,914169
+usbl_chip_130-spares-eco1,core_area_um2,4.12045e+06
+usbl_chip_130-spares-eco1,die_area_um2,7.6176e+06
+usbl_chip_130-spares-eco1,excepted_endpoints,47790
+usbl_chip_130-spares-eco1,exceptions,29
+usbl_chip_130-spares-eco1,hold_slack_ns,0.098613
+usbl_chip_130-spares-eco1,max_delays_ns,7.69
+usbl_chip_130-spares-eco1,period_ns,7.69
+usbl_chip_130-spares-eco1,power_mw,28.8138
+usbl_chip_130-spares-eco1,setup_slack_ns,0.481549
+usbl_chip_130-spares-eco1,synth_cells,38788
+usbl_chip_130-spares-eco1,timed_endpoints,84245
+usbl_chip_130-spares-eco1,wire_length_um,4.02448e+06

@@ -5,139 +5,194 @@ It receives eight serial ADC lanes, mixes them to baseband, correlates every
 channel against its transponder's 511-chip code in 8 delayed taps, integrates
 the rotated chip sums, closes carrier, code and array-phase loops and runs a
 Kalman update of range, bearing and rate every chip. It is one flat level in
-IHP SG13G2 at 117.5 MHz: 66 pads, 13 SRAMs and 36,436 logic cells, with full
+IHP SG13G2 at 117.5 MHz: 66 pads, 13 SRAMs and 36,644 logic cells, with full
 scan in two staggered shift groups and clock gates on the rarely written
 registers.
 
-The production databases are release 1.1 for the 117.5 MHz part
-(`usbl_chip`) and release 1.3 for the 130 MHz part (`usbl_chip_130-spares`),
-which also runs from a 117.5 MHz board clock. Release 1.1 adds the
-`REVISION` register (0x0018, 0x00010001) and `SYNC_CTRL` (0x0019, falling
-or rising `sync_in` edge) to release 1.0 by a functional ECO on release
-1.0's routed database. The changed registers' logic comes from the patched
-RTL's synthesis: 23 cells come and 8 go, one of them a new scan register,
-and no released cell moves. The same ECO gives the state store's
-`A_DIN[42]` a stronger driver and brings hold back over the flow's 0.1 ns
-margin.
+The production databases are release 1.4 for both parts: `usbl_chip-eco2`
+for the 117.5 MHz part and `usbl_chip_130-spares-eco1` for the 130 MHz
+part, which also runs from a 117.5 MHz board clock. Release 1.4 repairs four
+faults of release 1.1's function that releases 1.1 to 1.3 carry: a carrier
+loop could lock half a turn from its signal, a code-phase write to a waiting
+channel could stop the correlator, a code adjustment could be lost while
+`CTRL.adc_reset` stopped the frames, and `CTRL.adc_reset` cleared the ADC
+gain lines. Both parts are laid out anew from the repaired RTL in their
+predecessors' pad rings, so each die replaces the one before it on the same
+board, and `REVISION` reads 0x00010004 (section Release 1.4 below).
 
-Release 1.2 is a second part, `usbl_chip_130`: release 1.1's RTL and bench
-laid out anew at 130 MHz (7.69 ns) in release 1.1's pad ring, outline and
-macro placement, so that the two parts are pin-compatible. Its SRAMs are
-clocked 0.32 to 0.39 ns ahead of their capture registers (section Release
-1.2 below). Release 1.3 is release 1.2 laid out again with 92 spare
-clusters (1,574 spare cells), so that a later functional change can be
-made in the metal and via layers alone (section Release 1.3 below).
+Earlier releases stay buildable exactly. Release 1.1 added `REVISION`
+(0x00010001) and `SYNC_CTRL` to release 1.0 by a functional ECO on its
+routed database. Release 1.2 is release 1.1's function laid out at 130 MHz
+(7.69 ns), with its SRAMs clocked 0.3 to 0.5 ns ahead of their capture
+registers, and release 1.3 is release 1.2 laid out again with 92 spare
+clusters for metal-only changes.
 
-![layout of usbl_chip release 1.1, run r18](doc/usbl_chip_eco1.png)
+![layout of usbl_chip release 1.4, run r33](doc/usbl_chip_eco2.png)
 
 ## Targets and results
 
-This table is release 1.1's; the 130 MHz grade's is in section Release 1.2.
-The figures are release 1.1's, from run r18: `make signoff` of commit
-abd3152 in a clean clone, which rebuilt release 1.0 (its DEF equal to r13's
-byte for byte), signed it off, built the ECO on it and signed that off with
-`--record`, with every own check of both. Bench, coverage and mutants are
-from the release run r19 (commit b8b5904), whose bench has the release
-run's newest checks. runs/r17_r19_release_1_1_eco.rst is the record;
-release 1.0's own figures are in section Release 1.0 below. Run r20,
-`make signoff` of commit 329270f in a clean clone on a replaced machine,
-rebuilt both layouts with the same DEF hashes and found every recorded
-figure of both releases again, and every own check passed with the same
-figures (runs/r20_r21_replaced_machine.rst).
+This table is the 117.5 MHz part's of release 1.4; the 130 MHz part's is in
+section Release 1.4. The figures are from run r33, the working tree at
+commit 4bc02f4 (layout DEF `2a5ca15c...`): its whole sign-off with
+`--record`, then every own check, in one `make eco2-signoff`. Run r34 ran
+the bench, its design check and the faults again on commit b0c1316, whose
+bench adds the `restart_stop` scenario (runs/r32_r34_release_1_4.rst).
 
-| target | specification | measured (release 1.1) | source |
+| target | specification | measured (release 1.4, 117.5 MHz part) | source |
 |---|---|---|---|
-| core clock, slow corner with OCV | 8.51 ns, 250 ps setup uncertainty | setup slack +0.714 ns over all modes and corners | sign-off slack, r18 |
-| hold, slow and fast corners | 50 ps uncertainty | +0.100 ns (shift and capture, fast), +0.113 ns in func | sign-off slack, r18 |
-| modes | func, shift, capture | 57 of 57 slack items pass | sign-off slack, r18 |
-| skew per clock and shift group | 0.7 ns | 0.420 ns worst in func (clk_core, slow); shift groups 0.342 and 0.408 | scripts/check_clocks.tcl, r18 |
-| ADC insertion delay | 3.5 ns | 1.88 ns | scripts/check_clocks.tcl, r18 |
-| port budgets (ADC, SPI, keys, scan) | as specified | pass; `spi_miso` holds the sclk high time + 2.33 ns after the host's sampling edge | sign-off clocks, sdc, slack; scripts/spi_output_hold.tcl, r18 |
-| hold buffers | under 10% of cell area | 0.90% (745) | scripts/check_hold_area.tcl, r18 |
-| utilization, square core | 53% | 52.8% routed, 2,030 um core | sign-off placement, floorplan check, r18 |
-| outline | die at most 7,617,600 um2 | 2,760 um square, 7,617,600 um2, unchanged from release 1.0 | sign-off goals, frozen, r18 |
-| scan chains | 8, balanced | 971 to 972 registers, 7,773 in all; every functional register loaded with a bit of its own and its captured bit unloaded (15,530 bits compared, none differing) | shift pattern generator and simulation, r18 |
-| static IR drop at 1.25 x power | 2% (24 mV) per rail | shift 3.92 / 4.17 mV, func 5.54 / 6.57 mV (VDD / VSS) | scripts/check_ir.tcl, r18; sign-off ir passes |
-| power, functional workload | none given | 25.08 mW at the typical corner | sign-off power, r18 |
-| clock gating | rarely written registers gated | 4,740 of 7,774 registers (61.0%) behind 122 gates | scripts/clock_gating.py, r18 |
-| throughput | 23,500 cycles per chip period | 20,141 | bench `test=workload`, r18 |
-| bench | 12 runs; the sign-off asks for under 40 s together | 12 runs pass, the `test=release` checks among them; 32.5 s inside r20's sign-off and 33.8 s alone on a quiet machine, but 41.7 s inside the release run r19 and 45.8 s beside a synthesis, which the sign-off notes as over 40 s | sign-off bench, r19, r20 and bench-only runs |
-| coverage | 90% of lines and branches | 100% and 99.5% (1,390 of 1,390 lines, 658 of 661 branches) | sign-off coverage, r19 |
-| mutants | 26 of 30, 14 of 20 in control | 29 and 18 (mutant 103 set aside; 17 of 20 in r18, where it survived) | sign-off mutants, r19 |
-| cells | about 32,000 planned (locked ceiling 64,000) | 38,312 after synthesis, 36,436 logic cells without buffers and ties | sign-off size, r18 |
-| ECO bounds | none given; ours, derived in the run record | 30 cells added, 8 removed, 2 resized, none moved, 96 nets rerouted (at most 35, 24, 2, 0, 105) | sign-off frozen, goals, r18 |
-| equivalence | ECO netlist equal to the patched RTL | equiv, rtl and our own proof pass | sign-off equiv, rtl; `make eco1-equivalence`, r18 |
-| DRC, LVS, density | clean | pass; the kit's extra rules and the strict antenna deck find no marker outside the pad cells | sign-off drc, lvs, r18; `make extra-rules strict-antenna RELEASE=1.1`, r21 |
+| core clock, slow corner with OCV | 8.51 ns, 250 ps setup uncertainty | setup slack +0.591 ns over all modes and corners | sign-off slack, r33 |
+| hold, slow and fast corners | 50 ps uncertainty | +0.039 ns (fast corner, every mode) | sign-off slack, r33 |
+| modes | func, shift, capture | 57 of 57 slack items pass | sign-off slack, r33 |
+| skew per clock and shift group | 0.7 ns | clk_core 0.376 ns (slow); shift groups 0.290 and 0.330 ns | scripts/check_clocks.tcl, r33 |
+| ADC insertion delay | 3.5 ns | 1.93 ns | scripts/check_clocks.tcl, r33 |
+| port budgets (ADC, SPI, keys, scan) | as specified | pass; `spi_miso` holds the sclk high time + 2.53 ns after the host's sampling edge | sign-off clocks, sdc, slack; scripts/spi_output_hold.tcl, r33 |
+| hold buffers | under 10% of cell area | 0.81% (745) | scripts/check_hold_area.tcl, r33 |
+| utilization, square core | 53% | 52.9% (0.892 mm2 of cells), 2,030 um core | floorplan check, r33 |
+| outline and pins | release 1.1's | ports, pins, pin order and outline unchanged | sign-off frozen, r33 |
+| scan chains | 8, balanced | 972 to 973 registers, 7,777 in all; 15,538 captured bits compared, none differing | shift simulation, r33 |
+| reset | no output unknown after reset | 202 samples, none unknown | reset simulation, r33 |
+| static IR drop at 1.25 x power | 2% (24 mV) per rail | shift 4.83 / 4.24 mV, func 5.77 / 6.15 mV (VDD / VSS) | scripts/check_ir.tcl, r33 |
+| power, functional workload | none given | 24.71 mW at the typical corner | sign-off power, r33 |
+| clock gating | rarely written registers gated | 4,741 of 7,778 registers (61.0%) behind 122 gates | scripts/clock_gating.py, r33 |
+| throughput | 23,500 cycles per chip period | 20,141 | bench `test=workload`, r33 |
+| bench | 12 runs; the sign-off asks for under 40 s together | 12 runs pass: 63 s in r33, 72 s with `restart_stop` in r34 (beside other runs); the sign-off notes both as over 40 s | sign-off bench, r33, r34 |
+| coverage | 90% of lines and branches | 99.9% and 99.4% (1,422 of 1,424 lines, 678 of 682 branches) | sign-off coverage, r33 |
+| mutants | 26 of 30, 14 of 20 in control | 29 and 17 (survivors 15, 97, 98, 103 as in earlier releases) | sign-off mutants, r33 |
+| faults | release 1.1's three and the four repaired faults fail the bench | 7 of 7 (r33); 8 of 8 with the review's held chip (r34) | sign-off faults, r33, r34 |
+| cells | about 32,000 planned (locked ceiling 64,000) | 38,444 after synthesis, 36,644 logic cells without buffers and ties | sign-off size, r33 |
+| equivalence | final netlist equal to the repaired RTL, scan held off | equiv, rtl and our own proof pass | sign-off equiv, rtl; `make eco2-equivalence`, r33 |
+| wire layers | Metal1 to Metal5 | 51,191 signal nets, Metal1 to Metal5 | scripts/check_wire_layers.py, r33 |
+| DRC, LVS, density | clean | pass | sign-off drc, lvs, r33 |
 
 ## Status
 
 **Not signed off.** Every configuration ends SIGNOFF OPEN with only
-`routing` open, on its `top_layer` item. In run r23 (`make signoff` of
-commit b326f2a in a clean clone) release 1.0 passed 28 checks and release
-1.1 30, each with every own check passing and its DEF hashing as recorded.
-In run r25 (a clean clone of commit 719bc48, `make eco1-gds g130-signoff`
-with `--record`) the 130 MHz grade passed 29 checks, with every own check
-passing, at 7.69 ns with setup +0.369 ns and hold +0.100 ns. Release 1.3's
-sign-off of run r28 (working tree, commit 5acf22c, run again with
-`--record` after a first run was killed for memory) ended SIGNOFF OPEN with
-30 checks passed and only `top_layer` open, and every own check of release
-1.3 passed. The
-`top_layer` item counts ports as nets, and the chip's ports are its bond
-pads on TopMetal2, so it finds 42 nets above Metal5 at the signal pads. It
-stands in signoff/pending as a fault of the check (`tool:`), one row for
-each configuration, tried again with sign-off 1.6d in r17 to r28, and
+`routing` open, on its `top_layer` item. In run r33 (working tree at commit
+4bc02f4) both release 1.4 parts passed 30 checks with `--record`, every own
+check of both passed, and r34 passed the bench and all 8 faults again with
+the `restart_stop` scenario (commit b0c1316). The `top_layer` item counts
+ports as nets, and the chip's ports are its bond pads on TopMetal2, so it
+finds 42 nets above Metal5 at the signal pads. It stands in signoff/pending
+as a fault of the check (`tool:`), one row for each configuration, tried
+again with sign-off 1.6d on both release 1.4 layouts (r32, r33), and
 scripts/check_wire_layers.py stands in for it: it finds every routed signal
-wire of all four layouts on Metal1 to Metal5. While that item is open the
-chip is not signed off. The release runs (r19 for release 1.1, r24 for the
-grade) fail on that item alone, since their bars allow no open item.
+wire of all six layouts on Metal1 to Metal5. While that item is open the
+chip is not signed off. Releases 1.0 to 1.3 keep their results of the runs
+named in their sections.
 
-CI (`.ci/run` in a clean clone with an empty `HOME`) runs the model checks,
-the benches of all three functions' configurations (release 1.0 and 1.1
-with coverage and mutants, the grade at 7.69 ns with its lock check), the
-bench bad inputs, and the flow through placement with the early sign-off
-and the equivalence of the placed netlist for release 1.0, for the grade
-and for release 1.3 with its spare report, in two lanes. In a clean clone
-of commit 5acf22c with an empty `HOME` it ended 15 passed, 0 failed in
-904 s (15 minutes, beside release 1.3's record run and decks).
+CI (`.ci/run` in a clean clone with an empty `HOME`) runs the model checks
+and both case sets, the benches of release 1.0 and 1.1 and of release 1.4's
+117.5 MHz part with coverage and mutants, release 1.4's bench at 7.69 ns,
+the bench bad inputs, and the flow through placement with the early
+sign-off and the equivalence of the placed netlist for release 1.0 and for
+both release 1.4 parts (the 130 MHz part's with its spare report), in two
+lanes. Releases 1.2 and 1.3, whose stages the 130 MHz part of release 1.4
+runs, are left to `make signoff`. In a clean clone of commit b0c1316 with an
+empty `HOME` it ended 16 passed, 0 failed in 1,841 s (31 minutes, over the
+20 minutes aimed at, beside r34's two bench and fault runs): the three
+benches with mutants took 593, 845 and 825 s of it.
 
 Open items:
 
-* `routing:top_layer` of all four configurations, the fault of the check
+* `routing:top_layer` of all six configurations, the fault of the check
   above.
-* No single `make signoff` of one commit has signed off all four
-  configurations. r30, `make signoff` of commit 5acf22c in a clean clone,
-  rebuilt the layouts of releases 1.0, 1.2 and 1.3 with their DEFs as
-  recorded and was stopped, with every run of the session, before any
-  verdict. Release 1.3 is signed off in the working tree only (r28), and
-  its record row comes from a working-tree run of the same layout.
-* The bench's time follows the machine's load. Its twelve runs took 40 to
-  45.8 s in earlier runs beside other work, which the sign-off notes as over
-  the 40 s it asks for; in r25 the grade's took 35.0 s with no note.
-* Three mutant survivors, the same as in release 1.0, are held equivalent
-  at the ports by argument, in every configuration. Mutant 103 (Kalman
-  `busy`) is set aside or survives by the machine's load, since the check's
-  own proof runs on a 24 CPU-second limit (doc/verification.rst).
-* Release 1.1's ECO bounds were set after the first layout of its method
-  (r17) had shown its size.
+* No single `make signoff` of one commit has signed off every
+  configuration; release 1.4's parts are signed off in the working tree
+  (r33). The release run (`--release`) of release 1.4 has not been made.
+* Release 1.4's twelve bench runs take 54 to 63 s, over the 40 s that the
+  sign-off asks for. `carrier_lock` needs 40 chips of 200 frames, about
+  14 s of it.
+* The release 1.4 review's case C3 (an overrun that renews the candidate
+  mid-sweep) has no test, since the cycle budgets leave no overrun in the
+  specified workload, and it could not decide the gain at the first
+  conversion when `adc_clk` stops during `CTRL.adc_reset`
+  (doc/design_review.rst).
+* Four mutant survivors (15, 97, 98, 103), as in earlier releases, are held
+  equivalent at the ports by argument (doc/verification.rst).
 * The layout tool's crosstalk trial counts one net ahead of a set or reset
   pin, or into a block, that switching neighbours could flip, on every
   layout, and names none (r21, r25, r28). No limit asks for crosstalk.
-* The SRAM offsets come from a trim on the extracted wires whose cells
-  land 0.01 to 0.05 ns later than the trim expects. The lowest offset is
-  0.322 ns in release 1.2 (r25) and 0.307 ns in release 1.3 (r28), against
-  the window's 0.3 ns. Release 1.3's sample buffer 3 was trimmed to a floor
-  of 0.32 ns, which the skew limit asked for, and measured 0.325 ns.
-* Release 1.3's functional IR drop on VSS is 9.08 mV at 1.25 times the
-  power, against 5.72 mV in release 1.2 and the 24 mV limit; the rise is
-  not traced.
+* The SRAM offsets of the 130 MHz parts come from a trim on the extracted
+  wires whose cells land 0.01 to 0.05 ns later than it expects. In release
+  1.4 one capture register of sample buffer 4 sits 0.296 ns behind its SRAM
+  clock, under the window's 0.3 ns, while the buffer's mean is 0.349 ns; the
+  report judges each SRAM's mean. Its shift clock skew is 0.687 ns of the
+  0.7 ns limit.
 * Spare flops have their reset tied off, so one on a clock that stands
   still (the SPI clock after reset) holds an unknown state. The stitch keeps
   them off the chain ends; a metal change that uses one joins its reset.
 
+## Release 1.4
+
+Release 1.4 repairs both parts (specification, section Release 1.4, and
+its review rows C1 to C4 in doc/design_review.rst). Its RTL and bench are
+patches in eco/release_1_4/ on release 1.1's, which `make eco2-sources`
+applies to copies under build/eco2/src. The carrier error has one stable
+point and pulls a loop back from any start, a code-phase write drops every
+chip of its channel that the history has not taken, a job's sums reach the
+history only after a sweep has ended since the job started, and
+`adc_gain` keeps `ADC_GAIN` through `CTRL.adc_reset`. The bench gains five
+scenarios, each folded into a run of its theme (doc/verification.rst), and
+reads release 1.4's own cases in tests/cases/release_1_4. Both parts are
+laid out anew with their releases' flows: `make eco2-gds` for the 117.5 MHz
+part (release 1.0's stages at 8.51 ns, build/eco2) and `make
+g130s-eco1-gds` for the 130 MHz part (release 1.3's, spare clusters
+included, at 7.69 ns, build/g130s_eco1). The specification says why the
+change was not made as an ECO. The sign-off configurations are
+signoff/usbl_chip_eco2.toml and signoff/usbl_chip_130_spares_eco1.toml,
+with their parts' locked limits, `frozen` tables on the databases that they
+replace, and eight faults: release 1.1's three, the four repaired faults
+and the review's held chip.
+
+The 130 MHz part's figures are from run r33, the working tree at commit
+4bc02f4 (layout DEF `adbbb820...`), in one `make g130s-eco1-signoff` with
+`--record`.
+
+![layout of usbl_chip_130-spares-eco1, run r33](doc/usbl_chip_130_spares_eco1.png)
+
+![spare cells of release 1.4's 130 MHz part in red over the core, run r33](doc/usbl_chip_130_spares_eco1_map.png)
+
+| target | specification | measured (release 1.4, 130 MHz part) | source |
+|---|---|---|---|
+| core clock, slow corner with OCV | 7.69 ns, 250 ps setup uncertainty | setup slack +0.482 ns over all modes and corners | sign-off slack, r33 |
+| hold, slow and fast corners | 50 ps uncertainty | +0.099 ns | sign-off slack, r33 |
+| modes | func, shift, capture | 57 of 57 slack items pass | sign-off slack, r33 |
+| 117.5 MHz board clock | the 117.5 MHz part's limits and constraints | setup +0.577 ns, hold +0.099 ns, 8 of 8 timing checks pass | `make g130s-eco1-timing-117`, r33 |
+| SRAM clock | 0.3 to 0.5 ns ahead of the capture registers | 13 of 13, means 0.344 to 0.423 ns | scripts/sram_clock_report.tcl, r33 |
+| skew per clock and shift group | 0.7 ns | clk_core 0.640 ns (slow, SRAM clock pins included); shift groups 0.584 and 0.630 ns, 0.687 ns over both | scripts/check_clocks.tcl, r33 |
+| ADC insertion delay | 3.5 ns | 2.04 ns | scripts/check_clocks.tcl, r33 |
+| spare cells | every site within 200 um of a complete cluster | 92 clusters, 92 complete; farthest site 172.9 um, placed and final | scripts/spare_report.tcl, r33 |
+| spare count and area | counted apart from the logic | 1,570 cells, 20,779 um2; flops on clk_core group A 45, group B 47, ADC 4, SPI 2 | scripts/spare_report.tcl, r33 |
+| logic cells | locked ceiling 64,000 | 38,788 after synthesis, 37,024 logic cells | sign-off size, r33 |
+| hold buffers | under 10% of cell area | 0.29% (310) | scripts/check_hold_area.tcl, r33 |
+| utilization, square core | 53 +- 2% | 53.4% (0.914 mm2 of cells) | floorplan check, r33 |
+| scan chains | 8, balanced | 984 to 985 registers, 7,875 in all with the 98 spare flops; 15,734 captured bits compared, none differing | shift simulation, r33 |
+| reset | no output unknown after reset | 202 samples, none unknown | reset simulation, r33 |
+| static IR drop at 1.25 x power | 2% (24 mV) per rail | shift 4.56 / 4.27 mV, func 7.08 / 7.48 mV (VDD / VSS) | scripts/check_ir.tcl, r33 |
+| power, functional workload | none given | 28.81 mW at the typical corner, 130 MHz activity | sign-off power, r33 |
+| clock gating | rarely written registers gated | 4,740 of 7,876 registers (60.2%) behind 122 gates | scripts/clock_gating.py, r33 |
+| `spi_miso` hold | held past the host's sampling edge | `spi_sclk` high time + 2.46 ns | scripts/spi_output_hold.tcl, r33 |
+| throughput | 23,500 cycles per chip period | 20,123 at 7.69 ns | bench `test=workload`, r33 |
+| bench, coverage, mutants | 12 runs; 90%; 26 of 30, 14 of 20 | 12 runs pass (60 s); 99.9% lines, 99.4% branches; 29 of 30, 17 of 20 | sign-off bench, coverage, mutants, r33 |
+| faults | release 1.1's three and the four repaired faults fail the bench | 7 of 7 (r33); 8 of 8 with the review's held chip (r34) | sign-off faults, r33, r34 |
+| equivalence | final netlist equal to the repaired RTL, scan held off | equiv, rtl and our own proof pass | sign-off equiv, rtl; `make g130s-eco1-equivalence`, r33 |
+| outline and pins | release 1.3's | ports, pins, pin order and outline unchanged | sign-off frozen, r33 |
+| wire layers | Metal1 to Metal5 | 51,704 signal nets, Metal1 to Metal5 | scripts/check_wire_layers.py, r33 |
+| DRC, LVS | clean | pass | sign-off drc, lvs, r33 |
+
+| run | result |
+|---|---|
+| r32, trials in the working tree before commit 897a397 | a metal-only trial plan on release 1.3's spares, set aside for the carrier error; three layout pairs: the first (error `|I_P|` past a quarter turn) replaced after review row C1, the second's 117.5 MHz part failed the reset simulation (a chain ending on the state store's read data), the third passed the simulations and equivalence, and its partial sign-offs passed 20 checks each with `top_layer` open |
+| r33, working tree at 4bc02f4, `make eco2-signoff` and `make g130s-eco1-signoff` with `--record` | 117.5 MHz part SIGNOFF OPEN, 30 passed; 130 MHz part SIGNOFF OPEN, 30 passed; each open on `routing:top_layer` alone; faults 7 of 7; every own check of both passes; record written |
+| r34, working tree at b0c1316, `--only design,bench,faults` | both parts: design and bench pass (72 s and 75 s of runs), faults 8 of 8 with `open_chips_kept` caught by `test=windows,also=restart_stop` |
+
+`make views RELEASE=1.4` writes both parts' hand-off views, with the 130 MHz
+part's spare list (doc/integration.rst).
+
 ## Release 1.3
 
-Release 1.3 is `usbl_chip_130-spares`, the production database of the
-130 MHz part: release 1.2 laid out again with spare cells (specification,
+Release 1.3 is `usbl_chip_130-spares`, the 130 MHz part's production
+database until release 1.4: release 1.2 laid out again with spare cells (specification,
 section Release 1.3). `make g130s-gds` synthesizes the same patched sources
 at 7.69 ns into build/g130s and runs release 1.2's stages with a spare
 stage inside placement (flow/spares.tcl). It lays 92 clusters on a grid
@@ -270,6 +325,42 @@ GDS. The sign-off configuration is signoff/usbl_chip_eco1.toml, with
 release 1.0's locked limits, a `frozen` table that starts at release 1.0's
 final DEF, its bounds as goals and three faults.
 
+The figures are release 1.1's, from run r18: `make signoff` of commit
+abd3152 in a clean clone, which rebuilt release 1.0 (its DEF equal to r13's
+byte for byte), signed it off, built the ECO on it and signed that off with
+`--record`, with every own check of both. Bench, coverage and mutants are
+from the release run r19 (commit b8b5904), whose bench has the release
+run's newest checks. runs/r17_r19_release_1_1_eco.rst is the record;
+release 1.0's own figures are in section Release 1.0 below. Run r20,
+`make signoff` of commit 329270f in a clean clone on a replaced machine,
+rebuilt both layouts with the same DEF hashes and found every recorded
+figure of both releases again, and every own check passed with the same
+figures (runs/r20_r21_replaced_machine.rst).
+
+| target | specification | measured (release 1.1) | source |
+|---|---|---|---|
+| core clock, slow corner with OCV | 8.51 ns, 250 ps setup uncertainty | setup slack +0.714 ns over all modes and corners | sign-off slack, r18 |
+| hold, slow and fast corners | 50 ps uncertainty | +0.100 ns (shift and capture, fast), +0.113 ns in func | sign-off slack, r18 |
+| modes | func, shift, capture | 57 of 57 slack items pass | sign-off slack, r18 |
+| skew per clock and shift group | 0.7 ns | 0.420 ns worst in func (clk_core, slow); shift groups 0.342 and 0.408 | scripts/check_clocks.tcl, r18 |
+| ADC insertion delay | 3.5 ns | 1.88 ns | scripts/check_clocks.tcl, r18 |
+| port budgets (ADC, SPI, keys, scan) | as specified | pass; `spi_miso` holds the sclk high time + 2.33 ns after the host's sampling edge | sign-off clocks, sdc, slack; scripts/spi_output_hold.tcl, r18 |
+| hold buffers | under 10% of cell area | 0.90% (745) | scripts/check_hold_area.tcl, r18 |
+| utilization, square core | 53% | 52.8% routed, 2,030 um core | sign-off placement, floorplan check, r18 |
+| outline | die at most 7,617,600 um2 | 2,760 um square, 7,617,600 um2, unchanged from release 1.0 | sign-off goals, frozen, r18 |
+| scan chains | 8, balanced | 971 to 972 registers, 7,773 in all; every functional register loaded with a bit of its own and its captured bit unloaded (15,530 bits compared, none differing) | shift pattern generator and simulation, r18 |
+| static IR drop at 1.25 x power | 2% (24 mV) per rail | shift 3.92 / 4.17 mV, func 5.54 / 6.57 mV (VDD / VSS) | scripts/check_ir.tcl, r18; sign-off ir passes |
+| power, functional workload | none given | 25.08 mW at the typical corner | sign-off power, r18 |
+| clock gating | rarely written registers gated | 4,740 of 7,774 registers (61.0%) behind 122 gates | scripts/clock_gating.py, r18 |
+| throughput | 23,500 cycles per chip period | 20,141 | bench `test=workload`, r18 |
+| bench | 12 runs; the sign-off asks for under 40 s together | 12 runs pass, the `test=release` checks among them; 32.5 s inside r20's sign-off and 33.8 s alone on a quiet machine, but 41.7 s inside the release run r19 and 45.8 s beside a synthesis, which the sign-off notes as over 40 s | sign-off bench, r19, r20 and bench-only runs |
+| coverage | 90% of lines and branches | 100% and 99.5% (1,390 of 1,390 lines, 658 of 661 branches) | sign-off coverage, r19 |
+| mutants | 26 of 30, 14 of 20 in control | 29 and 18 (mutant 103 set aside; 17 of 20 in r18, where it survived) | sign-off mutants, r19 |
+| cells | about 32,000 planned (locked ceiling 64,000) | 38,312 after synthesis, 36,436 logic cells without buffers and ties | sign-off size, r18 |
+| ECO bounds | none given; ours, derived in the run record | 30 cells added, 8 removed, 2 resized, none moved, 96 nets rerouted (at most 35, 24, 2, 0, 105) | sign-off frozen, goals, r18 |
+| equivalence | ECO netlist equal to the patched RTL | equiv, rtl and our own proof pass | sign-off equiv, rtl; `make eco1-equivalence`, r18 |
+| DRC, LVS, density | clean | pass; the kit's extra rules and the strict antenna deck find no marker outside the pad cells | sign-off drc, lvs, r18; `make extra-rules strict-antenna RELEASE=1.1`, r21 |
+
 ![cells around the ECO, new ones in red, run r18](doc/eco1_area.png)
 
 | item | release 1.0 | release 1.1 |
@@ -325,11 +416,13 @@ folder.
 
 | command | does |
 |---|---|
-| `make ci` | the test command: model checks and cases, bench with coverage and mutants for release 1.0 and release 1.1 (with the lock check), the 130 MHz grade's lock check and bench, bench bad inputs, layout through placement, early sign-off and equivalence of the placed netlist for release 1.0, for the grade and for release 1.3 (with its spare report), floorplan check, in two lanes |
+| `make ci` | the test command: model checks and both case sets, bench with coverage and mutants for release 1.0, release 1.1 and release 1.4's 117.5 MHz part (with the lock check), release 1.4's bench at 7.69 ns, bench bad inputs, layout through placement, early sign-off and equivalence of the placed netlist for release 1.0 and both release 1.4 parts (the 130 MHz part's with its spare report), floorplan check, in two lanes |
 | `make bench` | the testbench on the RTL |
 | `make gds picture` | synthesis and layout of release 1.0 to GDS, through the post-route repair stage (`make route-eco`) |
 | `make timing-report` | the flow's final timing report, with the sign-off run's extraction |
-| `make signoff` | everything from a clean checkout, then the sign-off command, the own checks and the final timing report, for releases 1.0 and 1.1, 1.2 and 1.3 in three lanes side by side (`SIGNOFF_FLAGS=--record` records the figures of all four) |
+| `make signoff` | everything from a clean checkout, then the sign-off command, the own checks and the final timing report, for releases 1.0, 1.1 and 1.4's 117.5 MHz part, for 1.2, and for 1.3 and 1.4's 130 MHz part, in three lanes side by side (`SIGNOFF_FLAGS=--record` records the figures of all six) |
+| `make eco2-gds eco2-signoff` | release 1.4's 117.5 MHz part in build/eco2: the repaired sources' synthesis and release 1.0's stages to GDS, then its sign-off, own checks, timing report and equivalence (every stage target of the grade has an `eco2-` twin) |
+| `make g130s-eco1-gds g130s-eco1-signoff` | release 1.4's 130 MHz part in build/g130s_eco1 with release 1.3's stages, then its sign-off, own checks with the SRAM clock report, timing report, equivalence, spare report and its timing at 117.5 MHz |
 | `make g130-gds g130-picture` | release 1.2, the 130 MHz grade: synthesis at 7.69 ns and layout into build/g130; `G130_LAYOUT=DIR` builds a trial elsewhere |
 | `make g130-signoff` | the grade's sign-off, own checks (with the SRAM clock report), timing report, equivalence, crosstalk trial and the checks' bad inputs |
 | `make g130-bench g130-early g130-path-families` | the grade's bench at 7.69 ns; its early sign-off on the placed database; its worst paths by family for `G130_FAMILY_STAGE` |
@@ -339,8 +432,8 @@ folder.
 | `make eco` | release 1.1: the patched RTL's synthesis, the spliced netlist and the ECO on release 1.0's final database, to GDS |
 | `make eco1-signoff` | release 1.1's sign-off, own checks, timing report, path report, crosstalk trial, cone sizes, equivalence and shift bad inputs |
 | `make eco1-picture` | the whole release 1.1 layout and the cells around the ECO |
-| `make extra-rules strict-antenna` | the kit's extra DRC rules and the strict antenna deck on the GDS of `RELEASE` (1.0 to 1.3), outside `make signoff` for their run time (about an hour each) |
-| `make views` | GDS, LEF, Liberty and SPEF per corner, netlist, SDC, chain definition of release 1.0; `RELEASE=1.1` gives release 1.1's in build/views_eco1, `RELEASE=1.2` the grade's in build/views_130, `RELEASE=1.3` release 1.3's with the spare list in build/views_130s |
+| `make extra-rules strict-antenna` | the kit's extra DRC rules and the strict antenna deck on the GDS of `RELEASE` (1.0 to 1.3, 1.4-117 or 1.4-130), outside `make signoff` for their run time (about an hour each) |
+| `make views` | GDS, LEF, Liberty and SPEF per corner, netlist, SDC, chain definition of release 1.0; `RELEASE=1.1` gives release 1.1's in build/views_eco1, `RELEASE=1.2` the grade's in build/views_130, `RELEASE=1.3` release 1.3's with the spare list in build/views_130s, `RELEASE=1.4` both release 1.4 parts' in build/views_eco2 and build/views_g130s_eco1 |
 | `make own-checks` | after a sign-off run: shift, capture and reset simulations, clock, hold, floorplan, IR, wire-layer, output hold and clock gating figures on the routed chip |
 | `make bench-bad-input` | the review-case and output hold bench runs on RTL copies with each fault put back, which they must fail |
 | `make checks-bad-input shift-sim-bad-input reset-sim-bad-input check-wire-layers-bad-input clock-gating-bad-input` | each own check on a spoiled input, which it must fail (the clock case needs `SPEF_SLOW` and `SPEF_FAST`); the equivalence check's bad inputs are in tools/ |
