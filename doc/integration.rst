@@ -357,7 +357,7 @@ Release 1.2: 130 MHz grade
 --------------------------
 
 ``usbl_chip_130`` is release 1.1's function, laid out anew for a core clock
-of up to 130 MHz (7.69 ns). Its die, outline, pad ring, bond pads and pin
+of 130 MHz (7.69 ns). Its die, outline, pad ring, bond pads and pin
 order are release 1.1's, and the sign-off's frozen check holds its ports,
 pins, pin order and outline to release 1.1's final DEF. The part is
 therefore pin-compatible with the 117.5 MHz part and takes its place on the
@@ -365,7 +365,7 @@ same board, with the same supplies, pads, board driver and 5 pF loads. Its
 registers are release 1.1's, and ``REVISION`` reads 0x00010001 on both
 parts.
 
-The part runs at any core clock up to 130 MHz, 117.5 MHz included. The ADC
+The part runs at any core clock from 117.5 MHz to 130 MHz. The ADC
 clock, the SPI clock, test mode and every port budget are as given above,
 and ``irq`` and ``tx_key`` are still valid within 10 ns of the ``clk_core``
 edge. Every count in core cycles follows the board's clock (Interface

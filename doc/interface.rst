@@ -11,7 +11,7 @@ Ports
 ==============  ====  =========  =================================================
 port            dir   clock      function
 ==============  ====  =========  =================================================
-clk_core        in    own        core clock, 117.5 MHz (8.51 ns), up to 130 MHz (7.69 ns) on the 130 MHz part, scan clock in test mode
+clk_core        in    own        core clock, 117.5 MHz (8.51 ns), 117.5 to 130 MHz (7.69 ns) on the 130 MHz part, scan clock in test mode
 rst_n           in    async      chip reset, active low
 test_mode       in    static     1 selects the scan clocks and bypasses reset synchronizers
 scan_en         in    clk_core   scan shift enable
@@ -77,7 +77,9 @@ pad, and their 66 fit the turnaround at both clocks.
 Registers
 ---------
 
-Word addresses. Unlisted addresses read 0 and ignore writes. All registers
+Word addresses. Unlisted addresses read 0 and ignore writes, and so do the
+bits outside a register's listed fields, so a 16-bit gain reads back
+zero-extended. All registers
 reset to 0 except ``INT_COUNT``, which resets to 2. ``REVISION`` and
 ``SYNC_CTRL`` were added in release 1.1, so ``REVISION`` reads 0 in release
 1.0, 0x00010001 in releases 1.1 to 1.3 and 0x00010004 in release 1.4. The
@@ -96,7 +98,9 @@ Releases 1.0 to 1.3 differ from release 1.4 in four points:
 addr    name          acc   fields
 ======  ============  ====  ==========================================================
 0x0000  ID            RO    0x5553424C
-0x0001  CTRL          RW    [0] soft_reset (write 1; reads 0), [1] adc_reset
+0x0001  CTRL          RW    [0] soft_reset (write 1; reads 0), [1] adc_reset;
+                            both set give the soft reset and a short ADC reset,
+                            which restarts the ADC frame, and CTRL reads 0 after
 0x0002  STATUS        W1C   [0] results_ready, [1] overrun, [2] adc_frame_error,
                             [3] sync_seen, [4] hist_saturated
 0x0003  IRQ_MASK      RW    [4:0], one bit for each STATUS bit
@@ -146,14 +150,20 @@ address             size         content
 A code-phase write sets ``phase`` and ``chip`` and clears ``ready`` and any
 pending code adjustment. Every chip of that channel that has not reached the
 history is dropped (waiting, in the correlator or in its holding bank), and
-the correlator goes on with the other ready channels.
-``phase`` must be below 200 and ``chip`` below 511.
+the correlator goes on with the other ready channels. The code adjustment of
+a chip that the history took before the write still arrives after it and is
+applied to the written phase like any other. To restart a channel with no
+adjustment, clear its transponder's ``TRACK_EN`` bit and wait one chip period
+(200 us) before the write. ``phase`` must be below 200 and ``chip`` below 511.
 
 The state store and history hold 64-bit entries, seen as two words, low word
 first. A read of the low word reads the whole entry and holds its high word. A
 read of the high word returns the word held by the last low-word read of either
 window. A write of the high word is held, and a write of the low word stores
-the held high word and the low word in one access.
+the held high word and the low word in one access. The read hold and the
+write hold are separate registers, each serving both windows, and a core
+reset clears both to 0. A high-word read before any low-word read therefore
+gives 0, and a low-word write before any high-word write stores 0 above it.
 
 Meeting requests
 ----------------
@@ -182,6 +192,9 @@ a frame ending while a request is pending   the new request waits until the pend
                                             one is done, and none is replaced or merged
 host write and an engine on the same        the write is applied at once when the
 entry, update far off                       store is free, not at the entry's update
+host access and the completion sweep or an  either order: a read returns the entry as
+arriving adjustment, one code-phase entry   it was before or after the channel's visit,
+                                            and a write lands wholly before or after it
 ==========================================  ==========================================
 
 Resets
@@ -194,7 +207,9 @@ registers, correlator, history, loop and filter engines and the sample
 timeline. It keeps the SRAM contents, the ADC
 domain and the SPI slave. While it lasts, SPI writes are dropped and reads
 return zero with the reset flag, and a request that arrives during it is never
-acted on later. A request arrives when its frame's request reaches the core,
+acted on later, and an ADC frame or a ``sync_in`` edge that reaches the core
+while the reset lasts is dropped. A request arrives when its frame's request
+reaches the core,
 so a frame that starts during the reset and ends after it is acted on. The
 reset flag reaches the SPI slave through a synchronizer on the SPI clock, so
 a read whose request comes within about two SPI clock periods after the
@@ -224,13 +239,19 @@ Every active edge of the synchronized ``sync_in`` sets ``STATUS.sync_seen``
 and restarts a 24-bit counter of core cycles (it stops at its maximum). The
 active edge is the rising one while ``SYNC_CTRL.falling`` is 0, after reset,
 and the falling one while it is 1. ``tx_key[i]`` is high while
-``KEYi_OFFSET <= count < KEYi_OFFSET + KEYi_WIDTH``.
+``KEYi_OFFSET <= count < KEYi_OFFSET + KEYi_WIDTH``. After reset the counter
+stands at its maximum until the first active edge, so a key whose window
+includes 2^24 - 1 is high from reset, and whenever the counter has stopped.
+
+From the pin, with edge 0 the ``clk_core`` rising edge that first samples the
+active level of ``sync_in``, ``tx_key[i]`` rises after edge
+``KEYi_OFFSET + 3`` and falls after edge ``KEYi_OFFSET + KEYi_WIDTH + 3``.
 
 Every count in core cycles is a count of cycles of the clock at the
 ``clk_core`` pad: the key offsets and widths, the key counter, the 16-cycle
 soft reset, ``BUSY_CYCLES`` and the SPI turnaround in cycles. The board's
 clock therefore sets the key timing, not the part. The 130 MHz part runs at
-any core clock up to 130 MHz, 117.5 MHz included, and the cycle budgets of
+any core clock from 117.5 MHz to 130 MHz, and the cycle budgets of
 the specification, given for 117.5 MHz and 130 MHz, hold between them. A
 key offset of 1.000 ms is 117,500 cycles at 117.5 MHz and 130,000 at
 130 MHz, and the 24-bit counter stops after 142.8 ms and 129.1 ms. No

@@ -1088,8 +1088,8 @@ depend on the core period.
 
 Counts in core cycles keep their meaning in cycles, so their time follows
 the clock at the ``clk_core`` pad (Interface document, section Transmit
-keys). The part runs at any core clock up to 130 MHz, 117.5 MHz included.
-The cycle budgets of the specification hold at both clocks and between
+keys). The part runs at any core clock from 117.5 MHz to 130 MHz. The
+cycle budgets of the specification hold at both clocks and between
 them:
 
 =============================  =========  =======  ====================================
