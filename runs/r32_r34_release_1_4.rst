@@ -45,8 +45,8 @@ kept spare flops off the chain ends. With ``SCAN_END_KNOWN=1`` (release 1.4
 only, so that releases 1.0 to 1.3 stitch as before) it also keeps a
 register loaded straight from an SRAM output off a strip's end.
 
-**Third pair.** Shift simulation, reset simulation and equivalence (eqcheck,
-scan held off) pass on both parts; the 130 MHz part's spare report passes on
+**Third pair.** Shift simulation, reset simulation and equivalence (scan
+held off) pass on both parts; the 130 MHz part's spare report passes on
 the placed and final databases. Sign-off without the function checks
 (``--only timing,logic,placement,macros,grid,routing,antenna,drc,lvs``)
 passed 20 checks on each part, with only ``top_layer`` open: setup
