@@ -1,14 +1,21 @@
 #!/usr/bin/env python3
-"""Count the markers of a KLayout report database; any marker fails."""
+"""Count the markers of a KLayout report database; any marker fails.
+
+With --rule NAME, the report must also name that rule, so that a deck which
+left the rule out can't pass.
+"""
+import argparse
 import sys
 import xml.etree.ElementTree as ElementTree
 from collections import Counter
 
 
 def main():
-    if len(sys.argv) != 2:
-        sys.exit("usage: count_markers.py REPORT.lyrdb")
-    path = sys.argv[1]
+    parser = argparse.ArgumentParser(description="Count the markers of a KLayout report database")
+    parser.add_argument("report")
+    parser.add_argument("--rule", action="append", default=[], help="a rule the report must name")
+    arguments = parser.parse_args()
+    path = arguments.report
     try:
         root = ElementTree.parse(path).getroot()
     except (OSError, ElementTree.ParseError) as error:
@@ -25,6 +32,9 @@ def main():
     rules = [category.findtext("name", "").strip("'") for category in categories.iter("category")]
     if not rules:
         sys.exit(f"MARKERS FAIL: {path} names no rule, so the deck did not run")
+    missing = [rule for rule in arguments.rule if rule not in rules]
+    if missing:
+        sys.exit(f"MARKERS FAIL: {path} names no rule {' '.join(missing)}, so the deck left it out")
     markers = Counter(item.findtext("category", "").strip("'") for item in items.iter("item"))
 
     for rule, count in sorted(markers.items()):
