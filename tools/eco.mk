@@ -117,31 +117,33 @@ eco1-crosstalk: $(BUILD_DIR)/8_final_slow.spef $(BUILD_DIR)/8_final_fast.spef $(
 # the ECO's sign-off run, which runs first.
 ECO1_SIGNOFF_OUT = build/signoff/usbl_chip-eco1
 ECO1_SIGNOFF_SPEF = $(ECO1_SIGNOFF_OUT)/parasitics
+# The checks read the final database, after the ring space ECO (ring.mk).
+ECO1_FINAL = $(ECO1_DIR)/ring/9_ring
 ECO1_CHECK_VARS = DFT_DIR=$(ECO1_DIR)/dft CHECKS_DIR=$(ECO1_DIR)/checks \
-  SHIFT_DB=$(ECO1_LAYOUT)/8_final.odb SHIFT_CHAINS=$(ECO1_LAYOUT)/scan_chains.txt \
-  SCAN_CHAINS=$(ECO1_LAYOUT)/scan_chains.txt CLOCK_DB=$(ECO1_LAYOUT)/8_final.odb \
-  HOLD_DB=$(ECO1_LAYOUT)/8_final.odb FLOORPLAN_DB=$(ECO1_LAYOUT)/8_final.odb IR_DB=$(ECO1_LAYOUT)/8_final.odb \
+  SHIFT_DB=$(ECO1_FINAL).odb SHIFT_CHAINS=$(ECO1_LAYOUT)/scan_chains.txt \
+  SCAN_CHAINS=$(ECO1_LAYOUT)/scan_chains.txt CLOCK_DB=$(ECO1_FINAL).odb \
+  HOLD_DB=$(ECO1_FINAL).odb FLOORPLAN_DB=$(ECO1_FINAL).odb IR_DB=$(ECO1_FINAL).odb \
   RESET_SYNTH_NETLIST=$(ECO1_SYNTH) SHIFT_ACTIVITY=$(ECO1_DIR)/dft/shift_activity.vcd \
   SIGNOFF_ACTIVITY=$(ECO1_SIGNOFF_OUT)/activity/activity.tcl \
   SPEF_SLOW=$(ECO1_SIGNOFF_SPEF)/slow_1p08V_125C.spef SPEF_FAST=$(ECO1_SIGNOFF_SPEF)/fast_1p32V_m40C.spef \
   SPEF_TYPICAL=$(ECO1_SIGNOFF_SPEF)/typ_1p20V_25C.spef
 
 .PHONY: eco1-own-checks eco1-simulations eco1-views
-eco1-simulations: eco1-synth $(ECO1_LAYOUT)/8_final.odb
+eco1-simulations: eco1-synth eco1-ring
 	$(MAKE) --no-print-directory shift-sim reset-sim $(ECO1_CHECK_VARS)
 
 eco1-own-checks: eco1-simulations
 	$(MAKE) --no-print-directory -k checks spi-output-hold $(ECO1_CHECK_VARS)
-	python3 scripts/check_wire_layers.py $(ECO1_LAYOUT)/8_final.def
+	python3 scripts/check_wire_layers.py $(ECO1_FINAL).def
 	python3 scripts/clock_gating.py $(ECO1_LAYOUT)/8_final.v
 
 # HAND-OFF VIEWS
 # The views of release 1.1, from the changed layout, as `make views` writes
-# release 1.0's.
+# release 1.0's. The GDS and DEF are those after the ring space ECO.
 ECO1_VIEWS_DIR ?= build/views_eco1
-eco1-views: eco1-gds $(ECO1_SPEF)
+eco1-views: eco1-ring $(ECO1_SPEF)
 	mkdir -p $(ECO1_VIEWS_DIR)
-	cp $(ECO1_LAYOUT)/usbl_chip.gds $(ECO1_LAYOUT)/8_final.def $(ECO1_LAYOUT)/scan_chains.txt $(ECO1_VIEWS_DIR)/
+	cp $(ECO1_DIR)/ring/usbl_chip.gds $(ECO1_FINAL).def $(ECO1_LAYOUT)/scan_chains.txt $(ECO1_VIEWS_DIR)/
 	cp $(ECO1_LAYOUT)/8_final.v $(ECO1_VIEWS_DIR)/usbl_chip.v
 	cp constraints/*.sdc $(ECO1_VIEWS_DIR)/
 	for corner in slow typ fast; do \

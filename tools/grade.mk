@@ -75,6 +75,11 @@ G130_BENCH_OUT ?= build/g130/signoff_bench
 g130-bench: eco1-sources
 	signoff run $(G130_CONFIG) --only lock,design,bench --out $(G130_BENCH_OUT)
 
+# The placed database's DEF
+.PHONY: g130-place-def
+g130-place-def: g130-place
+	$(MAKE) --no-print-directory $(G130_LAYOUT)/5_place.def $(G130_VARS)
+
 # The grade's constraints on its placed database, every mode and corner
 G130_EARLY_OUT ?= build/g130/signoff_early
 g130-early: g130-place
@@ -97,11 +102,14 @@ g130-equivalence-placed: g130-place
 # runs first. The SRAM clock report holds each SRAM's clock to the plan's
 # window ahead of its capture registers.
 G130_SIGNOFF_SPEF = $(G130_SIGNOFF_OUT)/parasitics
+# G130_FINAL names the final database and DEF without their extension:
+# release 1.4's parts give theirs after the ring space ECO (ring.mk).
+G130_FINAL ?= $(G130_LAYOUT)/8_final
 G130_CHECK_VARS = $(G130_VARS) DFT_DIR=$(G130_DIR)/dft CHECKS_DIR=$(G130_DIR)/checks \
-  SHIFT_DB=$(G130_LAYOUT)/8_final.odb SHIFT_CHAINS=$(G130_LAYOUT)/scan_chains.txt \
-  SCAN_CHAINS=$(G130_LAYOUT)/scan_chains.txt CLOCK_DB=$(G130_LAYOUT)/8_final.odb \
-  HOLD_DB=$(G130_LAYOUT)/8_final.odb FLOORPLAN_DB=$(G130_LAYOUT)/8_final.odb IR_DB=$(G130_LAYOUT)/8_final.odb \
-  SRAM_CLOCK_DB=$(G130_LAYOUT)/8_final.odb RESET_SYNTH_NETLIST=$(G130_SYNTH) \
+  SHIFT_DB=$(G130_FINAL).odb SHIFT_CHAINS=$(G130_LAYOUT)/scan_chains.txt \
+  SCAN_CHAINS=$(G130_LAYOUT)/scan_chains.txt CLOCK_DB=$(G130_FINAL).odb \
+  HOLD_DB=$(G130_FINAL).odb FLOORPLAN_DB=$(G130_FINAL).odb IR_DB=$(G130_FINAL).odb \
+  SRAM_CLOCK_DB=$(G130_FINAL).odb RESET_SYNTH_NETLIST=$(G130_SYNTH) \
   SHIFT_ACTIVITY=$(G130_DIR)/dft/shift_activity.vcd SIGNOFF_ACTIVITY=$(G130_SIGNOFF_OUT)/activity/activity.tcl \
   SPEF_SLOW=$(G130_SIGNOFF_SPEF)/slow_1p08V_125C.spef SPEF_FAST=$(G130_SIGNOFF_SPEF)/fast_1p32V_m40C.spef \
   SPEF_TYPICAL=$(G130_SIGNOFF_SPEF)/typ_1p20V_25C.spef
@@ -112,7 +120,7 @@ g130-simulations: g130-gds
 
 g130-own-checks: g130-simulations
 	$(MAKE) --no-print-directory -k checks spi-output-hold sram-clock-report $(G130_CHECK_VARS)
-	python3 scripts/check_wire_layers.py $(G130_LAYOUT)/8_final.def
+	python3 scripts/check_wire_layers.py $(G130_FINAL).def
 	python3 scripts/clock_gating.py $(G130_LAYOUT)/8_final.v
 
 g130-sram-clock-report: g130-gds
@@ -136,7 +144,7 @@ g130-crosstalk: $(G130_LAYOUT)/8_final.odb $(G130_SPEF)
 # bound as their defaults, so that they read right without the environment.
 G130_VIEWS_DIR ?= build/views_130
 views-1.2:
-	$(MAKE) --no-print-directory views-1.0 $(G130_VARS) VIEWS_DIR=$(G130_VIEWS_DIR)
+	$(MAKE) --no-print-directory views-1.0 $(G130_VARS) VIEWS_DIR=$(G130_VIEWS_DIR) VIEWS_LAYOUT=$(G130_FINAL)
 	sed -i -e 's/^set core_period 8.51$$/set core_period $(G130_PERIOD)/' \
 	  -e 's/^set core_bound 8.5$$/set core_bound $(G130_PERIOD)/' $(G130_VIEWS_DIR)/common.sdc
 	grep -q '^set core_period $(G130_PERIOD)$$' $(G130_VIEWS_DIR)/common.sdc
