@@ -59,6 +59,7 @@ include tools/eco.mk
 include tools/grade.mk
 include tools/spares.mk
 include tools/eco2.mk
+include tools/ring.mk
 
 SIGNOFF_CONFIG := signoff/usbl_chip.toml
 SIGNOFF_OUT ?= build/signoff
@@ -201,6 +202,8 @@ power-sources: $(BUILD_DIR)/4_pdn.odb
 # RELEASE=1.1 gives release 1.1's, from the ECO's layout (eco1-views).
 RELEASE ?= 1.0
 VIEWS_DIR ?= build/views
+# The final database's DEF without its extension, with the GDS beside it
+VIEWS_LAYOUT ?= $(BUILD_DIR)/8_final
 .PHONY: views-1.0 views-1.1 views-1.2 views-1.3
 views: views-$(RELEASE)
 
@@ -208,7 +211,7 @@ views-1.1: eco1-views
 
 views-1.0: gds $(foreach corner,slow typ fast,$(BUILD_DIR)/8_final_$(corner).spef)
 	mkdir -p $(VIEWS_DIR)
-	cp $(BUILD_DIR)/usbl_chip.gds $(BUILD_DIR)/8_final.def $(BUILD_DIR)/scan_chains.txt $(VIEWS_DIR)/
+	cp $(dir $(VIEWS_LAYOUT))usbl_chip.gds $(VIEWS_LAYOUT).def $(BUILD_DIR)/scan_chains.txt $(VIEWS_DIR)/
 	cp $(BUILD_DIR)/8_final.v $(VIEWS_DIR)/usbl_chip.v
 	cp constraints/*.sdc $(VIEWS_DIR)/
 	for corner in slow typ fast; do \
@@ -310,12 +313,12 @@ $(ECO2_SRC)/applied: $(ECO2_SRC)/inputs.sha256
 # then the own checks and the equivalence with the patched RTL.
 .PHONY: eco1-signoff-run eco1-signoff
 ECO1_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
-eco1-signoff-run: eco1-gds
+eco1-signoff-run: eco1-ring
 	signoff run $(ECO1_CONFIG) $(ECO1_SIGNOFF_FLAGS)
 
-eco1-signoff: eco1-gds
+eco1-signoff: eco1-ring
 	$(MAKE) eco1-signoff-run eco1-own-checks eco1-timing-report eco1-paths eco1-crosstalk eco1-cones eco1-equivalence \
-	  eco1-shift-sim-bad-input -k
+	  eco1-shift-sim-bad-input eco1-ring-checks -k
 
 # The cells around the ECO, the new ones in red, for the documents
 # (doc/eco1_area.png is this picture of the run that the README names), and
@@ -358,7 +361,7 @@ eco1-bench: eco1-sources
 # final database.
 CI_DIR := build/ci
 CI_STEPS := ci-model ci-bench ci-eco1-bench ci-bench-bad-input ci-place ci-early ci-floorplan ci-equivalence \
-  ci-eco2-bench ci-eco2-place ci-eco2-early ci-eco2-equivalence \
+  ci-eco2-bench ci-eco2-place ci-eco2-early ci-eco2-equivalence ci-eco2-ring \
   ci-g130s-eco1-bench ci-g130s-eco1-place ci-g130s-eco1-early ci-g130s-eco1-equivalence
 CI_RUNS := $(addprefix run-,$(CI_STEPS))
 .PHONY: $(CI_STEPS) $(CI_RUNS)
@@ -394,6 +397,7 @@ run-ci-equivalence: run-ci-floorplan
 run-ci-eco2-place: run-ci-equivalence
 run-ci-eco2-early: run-ci-eco2-place
 run-ci-eco2-equivalence: run-ci-eco2-early
+run-ci-eco2-ring: run-ci-eco2-equivalence
 run-ci-eco2-bench: run-ci-bench
 run-ci-g130s-eco1-bench: run-ci-eco2-bench
 run-ci-g130s-eco1-place: run-ci-g130s-eco1-bench

@@ -5,12 +5,15 @@ patience = 2
 
 [vars]
 synth_dir = "build/g130s_eco1/synth/chip"
-flow_dir = "build/g130s_eco1/layout"
+ring_dir = "build/g130s_eco1/ring"
 
+# The final layout is the part's routed database after the ring space ECO
+# (eco/ring_space.tcl), which moves the outer core ring's TopMetal2 sides
+# 2 um out, to 5 um from the inner ring's, and changes nothing else.
 [files]
 synth = "$synth_dir/usbl_chip.v"
-def = "$flow_dir/8_final.def"
-gds = "$flow_dir/usbl_chip.gds"
+def = "$ring_dir/9_ring.def"
+gds = "$ring_dir/usbl_chip.gds"
 
 # FROZEN
 # Release 1.4 of the 130 MHz part is release 1.3's flow, spare clusters
