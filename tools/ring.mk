@@ -132,3 +132,12 @@ ci-eco2-ring: eco2-place-def
 	python3 scripts/ring_change.py $(ECO2_DIR)/layout/5_place.def $(CI_RING)/5_place_ring.def
 	$(MAKE) --no-print-directory ring-change-bad-input RING_BAD=$(CI_RING)/bad_input \
 	  RING_RELEASED=$(ECO2_DIR)/layout/5_place.def RING_CHANGED=$(CI_RING)/5_place_ring.def
+
+# PICTURES
+# The ring's south-west corner on release 1.4's 117.5 MHz part, before and
+# after the stage (doc/ring_space_released.png and doc/ring_space_eco.png
+# are copies of these)
+.PHONY: ring-pictures
+ring-pictures: eco2-ring
+	$(PYTHON_EXE) scripts/ring_picture.py $(ECO2_DIR)/layout/usbl_chip.gds $(ECO2_RING)/ring_released.png --width 700
+	$(PYTHON_EXE) scripts/ring_picture.py $(ECO2_RING)/usbl_chip.gds $(ECO2_RING)/ring_eco.png --width 700
