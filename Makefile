@@ -226,7 +226,8 @@ views-1.0: gds $(foreach corner,slow typ fast,$(BUILD_DIR)/8_final_$(corner).spe
 # configuration with extra_rules = true. The strict deck is the kit's
 # antenna deck, changed at run time to count no diffusion that only a higher
 # metal joins, and so also finds the output pads' inputs, whose LEF pins
-# carry no antenna values.
+# carry no antenna values. Releases 1.1 and 1.4 take the GDS after the ring
+# space ECO.
 DECK_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 RELEASE_CONFIG_1.0 = $(SIGNOFF_CONFIG)
 RELEASE_CONFIG_1.1 = $(ECO1_CONFIG)
@@ -235,11 +236,11 @@ RELEASE_CONFIG_1.3 = $(G130S_CONFIG)
 RELEASE_CONFIG_1.4-117 = $(ECO2_CONFIG)
 RELEASE_CONFIG_1.4-130 = $(G130S_ECO1_CONFIG)
 RELEASE_LAYOUT_1.0 = $(BUILD_DIR)
-RELEASE_LAYOUT_1.1 = $(ECO1_LAYOUT)
+RELEASE_LAYOUT_1.1 = $(ECO1_DIR)/ring
 RELEASE_LAYOUT_1.2 = $(G130_LAYOUT)
 RELEASE_LAYOUT_1.3 = $(G130S_LAYOUT)
-RELEASE_LAYOUT_1.4-117 = $(ECO2_DIR)/layout
-RELEASE_LAYOUT_1.4-130 = $(G130S_ECO1_DIR)/layout
+RELEASE_LAYOUT_1.4-117 = $(ECO2_DIR)/ring
+RELEASE_LAYOUT_1.4-130 = $(G130S_ECO1_DIR)/ring
 RELEASE_CONFIG = $(or $(RELEASE_CONFIG_$(RELEASE)),$(error no release $(RELEASE)))
 RELEASE_GDS = $(or $(RELEASE_LAYOUT_$(RELEASE)),$(error no release $(RELEASE)))/usbl_chip.gds
 EXTRA_OUT := build/extra_rules_$(RELEASE)
@@ -358,7 +359,8 @@ eco1-bench: eco1-sources
 # The 130 MHz grade adds its bench, placed flow, early sign-off and
 # equivalence.
 # CI does not build release 1.1's layout, which starts from release 1.0's
-# final database.
+# final database, nor any routed layout; it runs the ring space ECO's stage
+# and its DEF check on release 1.4's placed 117.5 MHz database.
 CI_DIR := build/ci
 CI_STEPS := ci-model ci-bench ci-eco1-bench ci-bench-bad-input ci-place ci-early ci-floorplan ci-equivalence \
   ci-eco2-bench ci-eco2-place ci-eco2-early ci-eco2-equivalence ci-eco2-ring \

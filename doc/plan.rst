@@ -544,8 +544,10 @@ total                                                      365
 
 The die side is therefore 2,030 + 2 x 365 = 2,760 um (7.62 mm2). The kit's pad
 cells contain no bond pad, so each pad gets one on its outer edge. The supply
-ring (two 15 um rings, 3 um apart and 5 um off the core) takes 38 um of its
-45 um.
+ring (two 15 um rings, 5 um off the core) takes 38 um of its 45 um with its
+sides 3 um apart, as the grid builder draws it, and 40 um on the north and
+south sides after the ring space ECO (section Ring space ECO), which moves
+the outer ring's TopMetal2 sides 2 um out.
 
 At RTL freeze (run r06) the routed layout holds 0.890 mm2 of standard cells
 (fill and decap cells left out), or 52.8% of the core with the SRAMs. The
@@ -666,7 +668,9 @@ Power grid and layers
 
 Signals route on Metal1 to Metal5, and TopMetal1 and TopMetal2 carry the grid:
 
-* a core ring on both top metals, VSS inside and VDD outside
+* a core ring on both top metals, VSS inside and VDD outside: TopMetal1 on
+  the east and west sides, 3 um apart, and TopMetal2 on the north and south
+  sides, 5 um apart after the ring space ECO
 * straps on TopMetal1 (2.2 um) and TopMetal2 (5.0 um), both at a 75.6 um pitch
 * Metal1 rails under the cell rows, joined to the TopMetal1 straps by via stacks
 * Metal5 straps (3 um, 40 um pitch from 10 um) over every SRAM, joining its
@@ -1599,4 +1603,46 @@ the 130 MHz part a trial plan put the repairs of faults 2 to 4 and
 gates, mapped onto the spare cells' few kinds, would take several times
 what the clusters within reach of the loop engine hold. The new layout
 keeps a complete set of spare clusters for the next change.
+
+Ring space ECO
+--------------
+
+The kit's rule TM2.bR asks 5.0 um of space beside a TopMetal2 line wider
+than 5.0 um where the two run side by side for more than 50.0 um. The grid
+builder draws the core ring's two 15 um rings 3 um apart on both top
+metals, so on the north and south sides, which are TopMetal2, each pair of
+ring sides breaks the rule over their whole 2,070 um run. TopMetal1 has no
+such rule, and its 3 um keeps the plain space (1.64 um).
+
+The sign-off's DRC does not report the rule. The kit's deck lists it among
+its recommended rules, and its check of the space to a line's wide part
+lets the line's own shape shield that part, with which it coincides, from
+every neighbour, so that it finds nothing even on two such lines alone. The
+project's own check (``scripts/wide_space.drc``) runs the kit's check, with
+the kit's values, without shielding. Within these distances no third line
+fits between two lines at the plain space, so it can report no pair that
+another line separates.
+
+The repair is a scripted ECO on the routed databases of release 1.1
+(``usbl_chip-eco1``) and of both parts of release 1.4 (``usbl_chip-eco2``
+and ``usbl_chip_130-spares-eco1``, the production databases). The script
+(``eco/ring_space.tcl``) moves the outer ring's (VDD's) TopMetal2 sides
+2 um away from the core, to 5 um from the inner ring's, keeping their
+15 um width. What meets them moves with them:
+
+* the VDD TopMetal1 straps and the TopMetal1 ring sides, which end at the
+  ring's outer edge, are extended 2 um
+* the vias between TopMetal1 and the moved sides move 2 um
+* the VDD pad straps on TopMetal2 from the north and south pads end at the
+  side's new inner edge
+
+Every other shape stays: placement, netlist, signal wiring, the inner
+ring, the mesh and the pad straps of the east and west sides. The script
+stops on any shape of the outer net that meets a side and is not one of
+these. The moved side keeps 6.66 um from the pad row. Each part's sign-off and own checks
+then read the changed database, and the released databases stay as they
+were built.
+
+Releases 1.0, 1.2 and 1.3 keep their rings 3 um apart; the README lists
+them as known issues.
 

@@ -417,3 +417,44 @@ Weaknesses of these scenarios:
 * The twelve runs take about 55 s on a quiet machine and 72 s in run r34,
   over the 40 s that the sign-off asks for, of which ``carrier_lock`` (40 chips) is about 14 s and
   ``restart_stop`` about 2 s.
+
+Ring space ECO
+--------------
+
+The ring space ECO (specification, section Ring space ECO) changes only
+supply wiring, so its checks are of layout, not of function. For each of
+its three layouts (release 1.1 and both release 1.4 parts), ``make
+<part>-ring-checks`` runs:
+
+* ``scripts/ring_change.py``: the changed DEF against the released one.
+  Every section but ``SPECIALNETS`` must be the same line for line
+  (components, pins, nets with their wiring, vias, rows, regions and
+  groups); in ``SPECIALNETS`` each net's shapes are compared as a set, and
+  only VDD and VSS shapes on TopMetal1 and TopMetal2 and the vias between
+  them may differ. A pair with nothing changed fails too.
+* ``scripts/wide_space.drc`` on the changed GDS: the kit's rules for the
+  space beside wide lines (TM2.bR, and M1.e, M1.f and Mn.e, Mn.f on Metal2
+  to Metal5), with the kit's values and its own checks, run without
+  shielding. ``scripts/count_markers.py --rule`` fails a report that does
+  not name every rule, so a rule that did not run can't pass.
+
+The sign-off then runs whole on the changed DEF and GDS, and the own
+checks (shift and reset simulations, clocks, hold, floorplan, IR, output
+hold, wire layers, SRAM clock and spare reports) read the changed
+database. The timing report, the equivalence of the final netlist and the
+crosstalk trial read the released database, whose netlist, placement and
+signal wiring ``ring_change.py`` shows to be the same.
+
+Bad inputs (``make ring-checks-bad-input``): ``ring_change.py`` fails the
+released DEF against itself, the changed DEF with one cell moved, and with
+one Metal5 supply strap moved; ``wide_space.drc`` fails the released GDS
+of release 1.4's 117.5 MHz part on TM2.bR; ``count_markers.py`` fails a
+report without TM2.bR. CI runs the stage on the placed database of that
+part, which holds the whole grid, and ``ring_change.py`` with its three bad
+inputs on it (``ci-eco2-ring``).
+
+In run r35 the kit's own deck, on the tables of TopMetal1, TopVia2 and
+TopMetal2 with its recommended rules (``run_drc.py --table``), gave no
+TM2.bR marker on the released GDS of the 117.5 MHz part, nor on a GDS that
+holds only the two TopMetal2 ring sides of one side (15 um wide, 3 um
+apart, 2,070 um side by side); ``wide_space.drc`` gives one marker there.
