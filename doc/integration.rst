@@ -338,7 +338,7 @@ release 1.0's and each corner's timing in a session of its own:
 =========================================  ==========================================
 view                                       files
 =========================================  ==========================================
-layout                                     ``usbl_chip.gds``, ``8_final.def``
+layout                                     ``usbl_chip.gds``, ``9_ring.def`` (after the ring space ECO)
 netlist                                    ``usbl_chip.v`` (no fill or pad filler)
 scan chain definition                      ``scan_chains.txt`` (chain 5 at 972)
 abstract                                   ``usbl_chip.lef``
@@ -515,6 +515,20 @@ RELEASE=1.4`` writes both parts' views (``build/views_eco2`` and
 ``build/views_g130s_eco1``) with the 130 MHz part's spare list. Both parts'
 chains are their own, so scan patterns are made again from each part's
 chain definition.
+
+Ring space ECO
+~~~~~~~~~~~~~~
+
+Release 1.1's layout and both release 1.4 parts' carry the ring space ECO
+(specification, section Ring space ECO): the outer (VDD) ring's TopMetal2
+sides, north and south, lie 2 um further out, 5 um from the inner ring's,
+and the VDD pad straps of the north and south pads end 2 um shorter. Pins,
+bond pads, outline, placement, netlist, timing and the chain definitions
+are unchanged, so a board or scan pattern made for the released layout
+serves. The views of these releases carry the changed GDS and its DEF
+(``9_ring.def``) in place of ``8_final.def``; their netlist, Liberty, LEF
+(each occupied layer obstructed whole) and SPEF are written from the
+released database, whose cells and signal wiring are the same.
 
 Open items
 ----------
