@@ -74,12 +74,17 @@ r33    4bc02f4  1.4 sign-off  +0.591    0        +0.039   n/r       0      0.892
                 (both parts)  +0.482             +0.099                    0.914
 r34    b0c1316  1.4 bench,    n/a       n/a      n/a      n/a       n/a    n/a
                 faults
+r35    0ee5cab  ring space    +0.714    0        +0.100   n/r       0      0.889
+       to       ECO: 1.1,     +0.591             +0.039                    0.892
+       aab11cb  1.4 (both)    +0.482             +0.099                    0.914
 =====  =======  ============  ========  =======  =======  ========  =====  ===============
 
 signoff.csv holds the figures of the last whole sign-off run of each
 configuration, written by ``signoff run --record``: run r11 for release 1.0
 (``usbl_chip``), run r18 for the release 1.1 ECO (``usbl_chip-eco1``) and
-run r25 for the 130 MHz grade (``usbl_chip_130``), each from a clean clone. The sign-off's record check compares later runs
+run r25 for the 130 MHz grade (``usbl_chip_130``), each from a clean clone.
+Run r35 recorded release 1.1 and both release 1.4 parts again after the
+ring space ECO; only the 130 MHz part's setup slack changed, by 1 fs. The sign-off's record check compares later runs
 with them.
 
 r14 to r16 are the release 1.1 ECO on release 1.0's final database
@@ -113,7 +118,10 @@ r09_tie_cells.rst, r11_eco.rst, r12_release.rst,
 r13_rebuild.rst, r14_r16_release_1_1.rst, r17_r19_release_1_1_eco.rst,
 r20_r21_replaced_machine.rst, r22_r25_release_1_2.rst,
 r26_r31_release_1_3.rst, r32_r34_release_1_4.rst (release 1.4's rows
-give the 117.5 MHz part first, the 130 MHz part below). r08 is the
+give the 117.5 MHz part first, the 130 MHz part below), r35_ring_space.rst
+(release 1.1, then release 1.4's 117.5 MHz and 130 MHz parts, each after
+the ring space ECO; DRC there counts the sign-off deck's markers, and the
+wide-line space rules found none either). r08 is the
 whole sign-off of the r07 layout again, with the bench runs of the second
 plan review. r09 places the SRAMs' tie cells in their channels, which
 clears the floorplan check's last miss, and r10 signs off r09's layout

@@ -79,7 +79,7 @@ usbl_chip_130-spares-eco1,hold_slack_ns,0.098613
 usbl_chip_130-spares-eco1,max_delays_ns,7.69
 usbl_chip_130-spares-eco1,period_ns,7.69
 usbl_chip_130-spares-eco1,power_mw,28.8138
-usbl_chip_130-spares-eco1,setup_slack_ns,0.481549
+usbl_chip_130-spares-eco1,setup_slack_ns,0.481548
 usbl_chip_130-spares-eco1,synth_cells,38788
 usbl_chip_130-spares-eco1,timed_endpoints,84245
 usbl_chip_130-spares-eco1,wire_length_um,4.02448e+06

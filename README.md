@@ -18,7 +18,10 @@ channel could stop the correlator, a code adjustment could be lost while
 `CTRL.adc_reset` stopped the frames, and `CTRL.adc_reset` cleared the ADC
 gain lines. Both parts are laid out anew from the repaired RTL in their
 predecessors' pad rings, so each die replaces the one before it on the same
-board, and `REVISION` reads 0x00010004 (section Release 1.4 below).
+board, and `REVISION` reads 0x00010004 (section Release 1.4 below). Both
+parts, and release 1.1, carry the ring space ECO, which moves the outer
+core ring's TopMetal2 sides 2 um out to keep the kit's wide-metal space
+(section Ring space ECO).
 
 Earlier releases stay buildable exactly. Release 1.1 added `REVISION`
 (0x00010001) and `SYNC_CTRL` to release 1.0 by a functional ECO on its
@@ -29,79 +32,92 @@ clusters for metal-only changes.
 
 ![layout of usbl_chip release 1.4, run r33](doc/usbl_chip_eco2.png)
 
+The picture is of the released DEF (run r33); the ring space ECO's 2 um
+move is below its scale, and section Ring space ECO shows it close up.
+
 ## Targets and results
 
-This table is the 117.5 MHz part's of release 1.4; the 130 MHz part's is in
-section Release 1.4. The figures are from run r33, the working tree at
-commit 4bc02f4 (layout DEF `2a5ca15c...`): its whole sign-off with
-`--record`, then every own check, in one `make eco2-signoff`. Run r34 ran
-the bench, its design check and the faults again on commit b0c1316, whose
-bench adds the `restart_stop` scenario (runs/r32_r34_release_1_4.rst).
+This table is the 117.5 MHz part's of release 1.4, after the ring space
+ECO; the 130 MHz part's is in section Release 1.4. The figures are from run
+r35 (runs/r35_ring_space.rst), commits 0ee5cab to aab11cb, whose changes in
+between touch no file that the run read: one `make eco2-signoff
+SIGNOFF_FLAGS=--record`, which built the stage on the released database
+(DEF `2a5ca15c...`, rebuilt byte for byte) and ran the whole sign-off on
+the changed DEF and GDS, then every own check and the ring checks. Every
+sign-off figure that it records equals run r33's on the released layout.
 
 | target | specification | measured (release 1.4, 117.5 MHz part) | source |
 |---|---|---|---|
-| core clock, slow corner with OCV | 8.51 ns, 250 ps setup uncertainty | setup slack +0.591 ns over all modes and corners | sign-off slack, r33 |
-| hold, slow and fast corners | 50 ps uncertainty | +0.039 ns (fast corner, every mode) | sign-off slack, r33 |
-| modes | func, shift, capture | 57 of 57 slack items pass | sign-off slack, r33 |
-| skew per clock and shift group | 0.7 ns | clk_core 0.376 ns (slow); shift groups 0.290 and 0.330 ns | scripts/check_clocks.tcl, r33 |
-| ADC insertion delay | 3.5 ns | 1.93 ns | scripts/check_clocks.tcl, r33 |
-| port budgets (ADC, SPI, keys, scan) | as specified | pass; `spi_miso` holds the sclk high time + 2.53 ns after the host's sampling edge | sign-off clocks, sdc, slack; scripts/spi_output_hold.tcl, r33 |
-| hold buffers | under 10% of cell area | 0.81% (745) | scripts/check_hold_area.tcl, r33 |
-| utilization, square core | 53% | 52.9% (0.892 mm2 of cells), 2,030 um core | floorplan check, r33 |
-| outline and pins | release 1.1's | ports, pins, pin order and outline unchanged | sign-off frozen, r33 |
-| scan chains | 8, balanced | 972 to 973 registers, 7,777 in all; 15,538 captured bits compared, none differing | shift simulation, r33 |
-| reset | no output unknown after reset | 202 samples, none unknown | reset simulation, r33 |
-| static IR drop at 1.25 x power | 2% (24 mV) per rail | shift 4.83 / 4.24 mV, func 5.77 / 6.15 mV (VDD / VSS) | scripts/check_ir.tcl, r33 |
-| power, functional workload | none given | 24.71 mW at the typical corner | sign-off power, r33 |
-| clock gating | rarely written registers gated | 4,741 of 7,778 registers (61.0%) behind 122 gates | scripts/clock_gating.py, r33 |
-| throughput | 23,500 cycles per chip period | 20,141 | bench `test=workload`, r33 |
-| bench | 12 runs; the sign-off asks for under 40 s together | 12 runs pass: 63 s in r33, 72 s with `restart_stop` in r34 (beside other runs); the sign-off notes both as over 40 s | sign-off bench, r33, r34 |
-| coverage | 90% of lines and branches | 99.9% and 99.4% (1,422 of 1,424 lines, 678 of 682 branches) | sign-off coverage, r33 |
-| mutants | 26 of 30, 14 of 20 in control | 29 and 17 (survivors 15, 97, 98, 103 as in earlier releases) | sign-off mutants, r33 |
-| faults | release 1.1's three and the four repaired faults fail the bench | 7 of 7 (r33); 8 of 8 with the review's held chip (r34) | sign-off faults, r33, r34 |
-| cells | about 32,000 planned (locked ceiling 64,000) | 38,444 after synthesis, 36,644 logic cells without buffers and ties | sign-off size, r33 |
-| equivalence | final netlist equal to the repaired RTL, scan held off | equiv, rtl and our own proof pass | sign-off equiv, rtl; `make eco2-equivalence`, r33 |
-| wire layers | Metal1 to Metal5 | 51,191 signal nets, Metal1 to Metal5 | scripts/check_wire_layers.py, r33 |
-| DRC, LVS, density | clean | pass | sign-off drc, lvs, r33 |
+| core clock, slow corner with OCV | 8.51 ns, 250 ps setup uncertainty | setup slack +0.591 ns over all modes and corners | sign-off slack, r35 |
+| hold, slow and fast corners | 50 ps uncertainty | +0.039 ns (fast corner, every mode) | sign-off slack, r35 |
+| modes | func, shift, capture | 57 of 57 slack items pass | sign-off slack, r35 |
+| skew per clock and shift group | 0.7 ns | clk_core 0.376 ns (slow); shift groups 0.290 and 0.330 ns | scripts/check_clocks.tcl, r35 |
+| ADC insertion delay | 3.5 ns | 1.93 ns | scripts/check_clocks.tcl, r35 |
+| port budgets (ADC, SPI, keys, scan) | as specified | pass; `spi_miso` holds the sclk high time + 2.53 ns after the host's sampling edge | sign-off clocks, sdc, slack; scripts/spi_output_hold.tcl, r35 |
+| hold buffers | under 10% of cell area | 0.81% (745) | scripts/check_hold_area.tcl, r35 |
+| utilization, square core | 53% | 52.9% (0.892 mm2 of cells), 2,030 um core | floorplan check, r35 |
+| outline and pins | release 1.1's | ports, pins, pin order and outline unchanged | sign-off frozen, r35 |
+| scan chains | 8, balanced | 972 to 973 registers, 7,777 in all; 15,538 captured bits compared, none differing | shift simulation, r35 |
+| reset | no output unknown after reset | 202 samples, none unknown | reset simulation, r35 |
+| static IR drop at 1.25 x power | 2% (24 mV) per rail | shift 4.84 / 4.24 mV, func 5.77 / 6.15 mV (VDD / VSS); released layout (r33): shift 4.83 mV on VDD, the rest equal | scripts/check_ir.tcl, r35 |
+| power, functional workload | none given | 24.71 mW at the typical corner | sign-off power, r35 |
+| clock gating | rarely written registers gated | 4,741 of 7,778 registers (61.0%) behind 122 gates | scripts/clock_gating.py, r35 |
+| throughput | 23,500 cycles per chip period | 20,141 | bench `test=workload`, r35 |
+| bench | 12 runs; the sign-off asks for under 40 s together | 12 runs pass: 86 s in r35, beside another whole sign-off (63 s in r33, 72 s in r34); the sign-off notes each as over 40 s | sign-off bench, r35 |
+| coverage | 90% of lines and branches | 100% and 99.6% (1,424 of 1,424 lines, 679 of 682 branches) | sign-off coverage, r35 |
+| mutants | 26 of 30, 14 of 20 in control | 29 and 17 (survivors 15, 97, 98, 103 as in earlier releases) | sign-off mutants, r35 |
+| faults | release 1.1's three, the four repaired faults and the review's held chip fail the bench | 8 of 8 | sign-off faults, r35 |
+| cells | about 32,000 planned (locked ceiling 64,000) | 38,444 after synthesis, 36,644 logic cells without buffers and ties | sign-off size, r35 |
+| equivalence | final netlist equal to the repaired RTL, scan held off | equiv, rtl and our own proof pass | sign-off equiv, rtl; `make eco2-equivalence`, r35 |
+| wire layers | Metal1 to Metal5 | 51,191 signal nets, Metal1 to Metal5 | scripts/check_wire_layers.py, r35 |
+| DRC, LVS, density | clean | pass | sign-off drc, lvs, r35 |
+| space beside wide lines | the kit's TM2.bR, M1.e, M1.f, Mn.e, Mn.f | no marker in 11 rules (released layout: 2 TM2.bR gaps) | scripts/wide_space.drc, r35 |
+| ring space ECO | only supply wiring on the two top metals changed | 98 VDD shapes replaced, every other section and net equal | scripts/ring_change.py, r35 |
 
 ## Status
 
 **Not signed off.** Every configuration ends SIGNOFF OPEN with only
-`routing` open, on its `top_layer` item. In run r33 (working tree at commit
-4bc02f4) both release 1.4 parts passed 30 checks with `--record`, every own
-check of both passed, and r34 passed the bench and all 8 faults again with
-the `restart_stop` scenario (commit b0c1316). The `top_layer` item counts
-ports as nets, and the chip's ports are its bond pads on TopMetal2, so it
-finds 42 nets above Metal5 at the signal pads. It stands in signoff/pending
-as a fault of the check (`tool:`), one row for each configuration, tried
-again with sign-off 1.6d on both release 1.4 layouts (r32, r33), and
-scripts/check_wire_layers.py stands in for it: it finds every routed signal
-wire of all six layouts on Metal1 to Metal5. While that item is open the
-chip is not signed off. Releases 1.0 to 1.3 keep their results of the runs
-named in their sections.
+`routing` open, on its `top_layer` item. In run r35 (commits 0ee5cab to
+aab11cb) release 1.1 and both release 1.4 parts, each after the ring space
+ECO, passed 30 checks with `--record`, and every own check and ring check
+of the three passed. The `top_layer` item counts ports as nets, and the
+chip's ports are its bond pads on TopMetal2, so it finds 42 nets above
+Metal5 at the signal pads. It stands in signoff/pending as a fault of the
+check (`tool:`), one row for each configuration, tried again with sign-off
+1.6d on release 1.4's layouts (r32, r33, r35), and
+scripts/check_wire_layers.py stands in for it: it finds every routed
+signal wire of all six layouts on Metal1 to Metal5. While that item is
+open the chip is not signed off. Releases 1.0, 1.2 and 1.3 keep their
+results of the runs named in their sections, and break TM2.bR (section
+Known issues).
 
 CI (`.ci/run` in a clean clone with an empty `HOME`) runs the model checks
 and both case sets, the benches of release 1.0 and 1.1 and of release 1.4's
 117.5 MHz part with coverage and mutants, release 1.4's bench at 7.69 ns,
 the bench bad inputs, and the flow through placement with the early
 sign-off and the equivalence of the placed netlist for release 1.0 and for
-both release 1.4 parts (the 130 MHz part's with its spare report), in two
-lanes. Releases 1.2 and 1.3, whose stages the 130 MHz part of release 1.4
-runs, are left to `make signoff`. In a clean clone of commit b0c1316 with an
-empty `HOME` it ended 16 passed, 0 failed in 1,841 s (31 minutes, over the
-20 minutes aimed at, beside r34's two bench and fault runs): the three
-benches with mutants took 593, 845 and 825 s of it.
+both release 1.4 parts (the 130 MHz part's with its spare report), and the
+ring space ECO's stage with its DEF check and bad inputs on the placed
+117.5 MHz database, in two lanes. Releases 1.2 and 1.3, whose stages the
+130 MHz part of release 1.4 runs, are left to `make signoff`. In a clean
+clone of commit aab11cb with an empty `HOME` it ended 17 passed, 0 failed
+in 2,036 s (34 minutes, over the 20 minutes aimed at, beside r35's 130 MHz
+sign-off): the three benches with mutants took 629, 855 and 889 s of it.
 
 Open items:
 
 * `routing:top_layer` of all six configurations, the fault of the check
   above.
 * No single `make signoff` of one commit has signed off every
-  configuration; release 1.4's parts are signed off in the working tree
-  (r33). The release run (`--release`) of release 1.4 has not been made.
-* Release 1.4's twelve bench runs take 54 to 63 s, over the 40 s that the
+  configuration; release 1.1 and release 1.4's parts are signed off on
+  commits 0ee5cab to aab11cb (r35). The release run (`--release`) of
+  release 1.4 has not been made.
+* Releases 1.0, 1.2 and 1.3 break the kit's TM2.bR (section Known issues).
+* Release 1.4's twelve bench runs take 54 to 86 s, over the 40 s that the
   sign-off asks for. `carrier_lock` needs 40 chips of 200 frames, about
   14 s of it.
+* The kit's extra rules and the strict antenna deck have not been run on
+  the layouts after the ring space ECO, nor on release 1.4's.
 * The release 1.4 review's case C3 (an overrun that renews the candidate
   mid-sweep) has no test, since the cycle budgets leave no overrun in the
   specified workload, and it could not decide the gain at the first
@@ -114,13 +130,77 @@ Open items:
   layout, and names none (r21, r25, r28). No limit asks for crosstalk.
 * The SRAM offsets of the 130 MHz parts come from a trim on the extracted
   wires whose cells land 0.01 to 0.05 ns later than it expects. In release
-  1.4 one capture register of sample buffer 4 sits 0.296 ns behind its SRAM
-  clock, under the window's 0.3 ns, while the buffer's mean is 0.349 ns; the
-  report judges each SRAM's mean. Its shift clock skew is 0.687 ns of the
+  1.4 (r35) one capture register of sample buffer 4 sits 0.296 ns behind its
+  SRAM clock and one of sample buffer 6 0.298 ns, under the window's 0.3 ns,
+  while the buffers' means are 0.349 and 0.365 ns; the report judges each
+  SRAM's mean. Its shift clock skew is 0.687 ns of the
   0.7 ns limit.
 * Spare flops have their reset tied off, so one on a clock that stands
   still (the SPI clock after reset) holds an unknown state. The stitch keeps
   them off the chain ends; a metal change that uses one joins its reset.
+
+## Known issues
+
+Rules of the kit that the layouts break, which the sign-off command does
+not report. Each is named as `configuration:drc:rule/RULE`.
+
+| item | figure | found by |
+|---|---|---|
+| `usbl_chip:drc:rule/TM2.bR` | release 1.0: the core ring's TopMetal2 sides 3.0 um apart, against 5.0 um, over 2,070 um on the south and north sides (two gaps, at (1380.24, 345.16) and (1380.24, 2418.02) um) | scripts/wide_space.drc on the rebuilt GDS (DEF `c6b73451...`), r35 |
+| `usbl_chip_130:drc:rule/TM2.bR` | release 1.2: the same two gaps | scripts/wide_space.drc on the rebuilt GDS (DEF `320a9f74...`), r35 |
+| `usbl_chip_130-spares:drc:rule/TM2.bR` | release 1.3: the same two gaps | scripts/wide_space.drc on the rebuilt GDS (DEF `b5e5e116...`), r35 |
+
+Releases 1.0, 1.2 and 1.3 keep their released layouts; their successors,
+release 1.1 and the two parts of release 1.4, carry the ring space ECO and
+have no such marker (section Ring space ECO). The kit's deck checks the
+space beside wide lines on Metal1 to Metal5 (M1.e, M1.f, Mn.e, Mn.f) the
+same way as TM2.bR, so the sign-off's DRC may not show those either;
+scripts/wide_space.drc finds none of them on the three changed layouts,
+nor on release 1.4's released 117.5 MHz GDS (r35), and was not run for them
+on releases 1.0, 1.2 and 1.3.
+
+## Ring space ECO
+
+The kit's rule TM2.bR asks 5.0 um beside a TopMetal2 line wider than
+5.0 um over a parallel run of more than 50.0 um. The grid builder draws
+the core ring's two 15 um rings 3 um apart, so on the north and south
+sides, which are TopMetal2, every released layout breaks it over the whole
+2,070 um run, at (1380.24, 345.16) and (1380.24, 2418.02) um. The
+sign-off's DRC does not
+report the rule, and the kit's own deck, run with its recommended rules,
+finds nothing there either (doc/verification.rst, section Ring space ECO).
+
+Release 1.1's layout and both release 1.4 parts carry a scripted ECO on
+their routed databases (specification, section Ring space ECO):
+eco/ring_space.tcl moves the outer (VDD) ring's TopMetal2 sides 2 um out,
+to 5 um from the inner ring's, with the TopMetal1 straps and ring sides
+that end at them, their vias and the north and south VDD pad straps.
+`make eco1-ring`, `make eco2-ring` and `make g130s-eco1-ring` build each
+part's released layout and then the stage into build/<part>/ring
+(9_ring.odb, 9_ring.def and the GDS); the released databases stay as they
+were built (DEFs `05cff245...`, `2a5ca15c...` and `adbbb820...`). The
+sign-off configurations of the three layouts read the changed DEF and GDS,
+and so do their own checks.
+
+![ring corner of release 1.4's 117.5 MHz part before the ECO, TopMetal1 light blue, TopMetal2 red, TopVia2 black](doc/ring_space_released.png)
+![the same corner after the ECO](doc/ring_space_eco.png)
+
+The pictures show the south-west corner, 120 x 80 um (`make
+ring-pictures`, from the GDS of run r35).
+
+| layout | released DEF | wide-line space (11 rules) | ring change | sign-off, r35 | IR drop, shift / func, VDD / VSS (mV) |
+|---|---|---|---|---|---|
+| release 1.1, `usbl_chip-eco1` | `05cff245...` | 0 markers (released: 2 TM2.bR gaps) | PASS, 98 VDD shapes | SIGNOFF OPEN, 30 passed, `routing:top_layer` alone; recorded figures equal to r18's | 3.93 / 4.17, 5.55 / 6.57 |
+| release 1.4, 117.5 MHz, `usbl_chip-eco2` | `2a5ca15c...` | 0 markers (released: 2 TM2.bR gaps) | PASS, 98 VDD shapes | SIGNOFF OPEN, 30 passed, `routing:top_layer` alone; recorded figures equal to r33's | 4.84 / 4.24, 5.77 / 6.15 |
+| release 1.4, 130 MHz, `usbl_chip_130-spares-eco1` | `adbbb820...` | 0 markers (released: 2 TM2.bR gaps) | PASS, 98 VDD shapes | SIGNOFF OPEN, 30 passed, `routing:top_layer` alone; recorded figures equal to r33's but setup slack, 1 fs less | 4.57 / 4.27, 7.08 / 7.48 |
+
+The IR drop of the released layouts differed only on VDD: 3.92 and
+5.54 mV (release 1.1), 4.83 mV in shift (117.5 MHz part), 4.56 mV in
+shift (130 MHz part). Every other own check gave the released layouts'
+figures. `make ring-checks-bad-input` passed: ring_change.py failed the
+released DEF against itself, a moved cell and a moved Metal5 strap, and
+wide_space.drc failed the released 117.5 MHz GDS on TM2.bR
+(runs/r35_ring_space.rst).
 
 ## Release 1.4
 
@@ -142,11 +222,13 @@ change was not made as an ECO. The sign-off configurations are
 signoff/usbl_chip_eco2.toml and signoff/usbl_chip_130_spares_eco1.toml,
 with their parts' locked limits, `frozen` tables on the databases that they
 replace, and eight faults: release 1.1's three, the four repaired faults
-and the review's held chip.
+and the review's held chip. Both configurations read the parts' layouts
+after the ring space ECO (`make eco2-ring`, `make g130s-eco1-ring`).
 
-The 130 MHz part's figures are from run r33, the working tree at commit
-4bc02f4 (layout DEF `adbbb820...`), in one `make g130s-eco1-signoff` with
-`--record`.
+The 130 MHz part's figures are from run r35, after the ring space ECO, in
+one `make g130s-eco1-signoff` with `--record` at commit aab11cb on the
+changed layout (released DEF `adbbb820...`, rebuilt byte for byte). The
+pictures are of the released DEF (run r33).
 
 ![layout of usbl_chip_130-spares-eco1, run r33](doc/usbl_chip_130_spares_eco1.png)
 
@@ -154,37 +236,39 @@ The 130 MHz part's figures are from run r33, the working tree at commit
 
 | target | specification | measured (release 1.4, 130 MHz part) | source |
 |---|---|---|---|
-| core clock, slow corner with OCV | 7.69 ns, 250 ps setup uncertainty | setup slack +0.482 ns over all modes and corners | sign-off slack, r33 |
-| hold, slow and fast corners | 50 ps uncertainty | +0.099 ns | sign-off slack, r33 |
-| modes | func, shift, capture | 57 of 57 slack items pass | sign-off slack, r33 |
-| 117.5 MHz board clock | the 117.5 MHz part's limits and constraints | setup +0.577 ns, hold +0.099 ns, 8 of 8 timing checks pass | `make g130s-eco1-timing-117`, r33 |
-| SRAM clock | 0.3 to 0.5 ns ahead of the capture registers | 13 of 13, means 0.344 to 0.423 ns | scripts/sram_clock_report.tcl, r33 |
-| skew per clock and shift group | 0.7 ns | clk_core 0.640 ns (slow, SRAM clock pins included); shift groups 0.584 and 0.630 ns, 0.687 ns over both | scripts/check_clocks.tcl, r33 |
-| ADC insertion delay | 3.5 ns | 2.04 ns | scripts/check_clocks.tcl, r33 |
-| spare cells | every site within 200 um of a complete cluster | 92 clusters, 92 complete; farthest site 172.9 um, placed and final | scripts/spare_report.tcl, r33 |
-| spare count and area | counted apart from the logic | 1,570 cells, 20,779 um2; flops on clk_core group A 45, group B 47, ADC 4, SPI 2 | scripts/spare_report.tcl, r33 |
-| logic cells | locked ceiling 64,000 | 38,788 after synthesis, 37,024 logic cells | sign-off size, r33 |
-| hold buffers | under 10% of cell area | 0.29% (310) | scripts/check_hold_area.tcl, r33 |
-| utilization, square core | 53 +- 2% | 53.4% (0.914 mm2 of cells) | floorplan check, r33 |
-| scan chains | 8, balanced | 984 to 985 registers, 7,875 in all with the 98 spare flops; 15,734 captured bits compared, none differing | shift simulation, r33 |
-| reset | no output unknown after reset | 202 samples, none unknown | reset simulation, r33 |
-| static IR drop at 1.25 x power | 2% (24 mV) per rail | shift 4.56 / 4.27 mV, func 7.08 / 7.48 mV (VDD / VSS) | scripts/check_ir.tcl, r33 |
-| power, functional workload | none given | 28.81 mW at the typical corner, 130 MHz activity | sign-off power, r33 |
-| clock gating | rarely written registers gated | 4,740 of 7,876 registers (60.2%) behind 122 gates | scripts/clock_gating.py, r33 |
-| `spi_miso` hold | held past the host's sampling edge | `spi_sclk` high time + 2.46 ns | scripts/spi_output_hold.tcl, r33 |
-| throughput | 23,500 cycles per chip period | 20,123 at 7.69 ns | bench `test=workload`, r33 |
-| bench, coverage, mutants | 12 runs; 90%; 26 of 30, 14 of 20 | 12 runs pass (60 s); 99.9% lines, 99.4% branches; 29 of 30, 17 of 20 | sign-off bench, coverage, mutants, r33 |
-| faults | release 1.1's three and the four repaired faults fail the bench | 7 of 7 (r33); 8 of 8 with the review's held chip (r34) | sign-off faults, r33, r34 |
-| equivalence | final netlist equal to the repaired RTL, scan held off | equiv, rtl and our own proof pass | sign-off equiv, rtl; `make g130s-eco1-equivalence`, r33 |
-| outline and pins | release 1.3's | ports, pins, pin order and outline unchanged | sign-off frozen, r33 |
-| wire layers | Metal1 to Metal5 | 51,704 signal nets, Metal1 to Metal5 | scripts/check_wire_layers.py, r33 |
-| DRC, LVS | clean | pass | sign-off drc, lvs, r33 |
+| core clock, slow corner with OCV | 7.69 ns, 250 ps setup uncertainty | setup slack +0.482 ns over all modes and corners | sign-off slack, r35 |
+| hold, slow and fast corners | 50 ps uncertainty | +0.099 ns | sign-off slack, r35 |
+| modes | func, shift, capture | 57 of 57 slack items pass | sign-off slack, r35 |
+| 117.5 MHz board clock | the 117.5 MHz part's limits and constraints | setup +0.577 ns, hold +0.099 ns, 8 of 8 timing checks pass | `make g130s-eco1-timing-117`, r35 |
+| SRAM clock | 0.3 to 0.5 ns ahead of the capture registers | 13 of 13, means 0.344 to 0.423 ns | scripts/sram_clock_report.tcl, r35 |
+| skew per clock and shift group | 0.7 ns | clk_core 0.640 ns (slow, SRAM clock pins included); shift groups 0.584 and 0.630 ns, 0.687 ns over both | scripts/check_clocks.tcl, r35 |
+| ADC insertion delay | 3.5 ns | 2.04 ns | scripts/check_clocks.tcl, r35 |
+| spare cells | every site within 200 um of a complete cluster | 92 clusters, 92 complete; farthest site 172.9 um, placed and final | scripts/spare_report.tcl, r35 |
+| spare count and area | counted apart from the logic | 1,570 cells, 20,779 um2; flops on clk_core group A 45, group B 47, ADC 4, SPI 2 | scripts/spare_report.tcl, r35 |
+| logic cells | locked ceiling 64,000 | 38,788 after synthesis, 37,024 logic cells | sign-off size, r35 |
+| hold buffers | under 10% of cell area | 0.29% (310) | scripts/check_hold_area.tcl, r35 |
+| utilization, square core | 53 +- 2% | 53.4% (0.914 mm2 of cells) | floorplan check, r35 |
+| scan chains | 8, balanced | 984 to 985 registers, 7,875 in all with the 98 spare flops; 15,734 captured bits compared, none differing | shift simulation, r35 |
+| reset | no output unknown after reset | 202 samples, none unknown | reset simulation, r35 |
+| static IR drop at 1.25 x power | 2% (24 mV) per rail | shift 4.57 / 4.27 mV, func 7.08 / 7.48 mV (VDD / VSS); released layout (r33): shift 4.56 mV on VDD, the rest equal | scripts/check_ir.tcl, r35 |
+| power, functional workload | none given | 28.81 mW at the typical corner, 130 MHz activity | sign-off power, r35 |
+| clock gating | rarely written registers gated | 4,740 of 7,876 registers (60.2%) behind 122 gates | scripts/clock_gating.py, r35 |
+| `spi_miso` hold | held past the host's sampling edge | `spi_sclk` high time + 2.46 ns | scripts/spi_output_hold.tcl, r35 |
+| throughput | 23,500 cycles per chip period | 20,123 at 7.69 ns | bench `test=workload`, r35 |
+| bench, coverage, mutants | 12 runs; 90%; 26 of 30, 14 of 20 | 12 runs pass (77 s); 100% lines, 99.6% branches; 29 of 30, 17 of 20 | sign-off bench, coverage, mutants, r35 |
+| faults | release 1.1's three, the four repaired faults and the review's held chip fail the bench | 8 of 8 | sign-off faults, r35 |
+| equivalence | final netlist equal to the repaired RTL, scan held off | equiv, rtl and our own proof pass | sign-off equiv, rtl; `make g130s-eco1-equivalence`, r35 |
+| outline and pins | release 1.3's | ports, pins, pin order and outline unchanged | sign-off frozen, r35 |
+| wire layers | Metal1 to Metal5 | 51,704 signal nets, Metal1 to Metal5 | scripts/check_wire_layers.py, r35 |
+| DRC, LVS | clean | pass | sign-off drc, lvs, r35 |
+| space beside wide lines | the kit's TM2.bR, M1.e, M1.f, Mn.e, Mn.f | no marker in 11 rules (released layout: 2 TM2.bR gaps) | scripts/wide_space.drc, r35 |
 
 | run | result |
 |---|---|
 | r32, trials in the working tree before commit 897a397 | a metal-only trial plan on release 1.3's spares, set aside for the carrier error; three layout pairs: the first (error `|I_P|` past a quarter turn) replaced after review row C1, the second's 117.5 MHz part failed the reset simulation (a chain ending on the state store's read data), the third passed the simulations and equivalence, and its partial sign-offs passed 20 checks each with `top_layer` open |
 | r33, working tree at 4bc02f4, `make eco2-signoff` and `make g130s-eco1-signoff` with `--record` | 117.5 MHz part SIGNOFF OPEN, 30 passed; 130 MHz part SIGNOFF OPEN, 30 passed; each open on `routing:top_layer` alone; faults 7 of 7; every own check of both passes; record written |
 | r34, working tree at b0c1316, `--only design,bench,faults` | both parts: design and bench pass (72 s and 75 s of runs), faults 8 of 8 with `open_chips_kept` caught by `test=windows,also=restart_stop` |
+| r35, commits 0ee5cab (117.5 MHz) and aab11cb (130 MHz), `make eco2-signoff` and `make g130s-eco1-signoff` with `--record`, after the ring space ECO | both parts SIGNOFF OPEN, 30 passed, open on `routing:top_layer` alone; faults 8 of 8; every own check and both ring checks pass; recorded figures as r33's (the 130 MHz part's setup slack 1 fs less) |
 
 `make views RELEASE=1.4` writes both parts' hand-off views, with the 130 MHz
 part's spare list (doc/integration.rst).
@@ -337,6 +421,16 @@ rebuilt both layouts with the same DEF hashes and found every recorded
 figure of both releases again, and every own check passed with the same
 figures (runs/r20_r21_replaced_machine.rst).
 
+Release 1.1's layout now carries the ring space ECO (section Ring space
+ECO). Run r35 (`make eco1-signoff SIGNOFF_FLAGS=--record`, commit 0ee5cab)
+signed off the changed layout: SIGNOFF OPEN, 30 passed, open on
+`routing:top_layer` alone, faults 3 of 3, and every recorded figure equal
+to r18's. Every own check passed with r18's figures but the IR drop on
+VDD: 3.93 mV in shift and 5.55 mV in func (3.92 and 5.54 mV on the
+released layout). The
+kit's extra rules and the strict antenna deck (r21) ran on the released
+GDS and were not run again on the changed one.
+
 | target | specification | measured (release 1.1) | source |
 |---|---|---|---|
 | core clock, slow corner with OCV | 8.51 ns, 250 ps setup uncertainty | setup slack +0.714 ns over all modes and corners | sign-off slack, r18 |
@@ -380,6 +474,7 @@ figures (runs/r20_r21_replaced_machine.rst).
 | r20, clean clone of 329270f on a replaced machine, `make signoff` | release 1.0 SIGNOFF OPEN (28 passed), release 1.1 SIGNOFF OPEN (30 passed, record 16 of 16), each open on `routing:top_layer` alone; both DEFs hash as r18's; every own check of both passes |
 | r21, extra rules and strict antenna deck on the release 1.1 GDS, commit 72eb310 | extra rules PASS (3,371 s), strict antenna deck 0 markers in 31 rules (42 minutes) |
 | r23, clean clone of b326f2a, `make signoff` (constraints now read the core period) | release 1.0 SIGNOFF OPEN (28 passed), release 1.1 SIGNOFF OPEN (30 passed, faults 3 of 3, record 16 of 16), each open on `routing:top_layer` alone; both DEFs hash as r18's; every own check of both passes |
+| r35, commit 0ee5cab, `make eco1-signoff` with `--record` on the layout after the ring space ECO | SIGNOFF OPEN (30 passed), open on `routing:top_layer` alone; recorded figures equal to r18's; every own check and both ring checks pass |
 
 The IR maps of both workloads on the release 1.1 layout are
 doc/eco1_ir_func.png (19.3 mW, 4.44 / 5.25 mV at the workload's power, VDD /
@@ -416,7 +511,7 @@ folder.
 
 | command | does |
 |---|---|
-| `make ci` | the test command: model checks and both case sets, bench with coverage and mutants for release 1.0, release 1.1 and release 1.4's 117.5 MHz part (with the lock check), release 1.4's bench at 7.69 ns, bench bad inputs, layout through placement, early sign-off and equivalence of the placed netlist for release 1.0 and both release 1.4 parts (the 130 MHz part's with its spare report), floorplan check, in two lanes |
+| `make ci` | the test command: model checks and both case sets, bench with coverage and mutants for release 1.0, release 1.1 and release 1.4's 117.5 MHz part (with the lock check), release 1.4's bench at 7.69 ns, bench bad inputs, layout through placement, early sign-off and equivalence of the placed netlist for release 1.0 and both release 1.4 parts (the 130 MHz part's with its spare report), floorplan check, the ring space ECO's stage and DEF check on the placed 117.5 MHz database, in two lanes |
 | `make bench` | the testbench on the RTL |
 | `make gds picture` | synthesis and layout of release 1.0 to GDS, through the post-route repair stage (`make route-eco`) |
 | `make timing-report` | the flow's final timing report, with the sign-off run's extraction |
@@ -432,6 +527,10 @@ folder.
 | `make eco` | release 1.1: the patched RTL's synthesis, the spliced netlist and the ECO on release 1.0's final database, to GDS |
 | `make eco1-signoff` | release 1.1's sign-off, own checks, timing report, path report, crosstalk trial, cone sizes, equivalence and shift bad inputs |
 | `make eco1-picture` | the whole release 1.1 layout and the cells around the ECO |
+| `make eco1-ring eco2-ring g130s-eco1-ring` | the ring space ECO on release 1.1's and the release 1.4 parts' final databases, into build/<part>/ring, with its GDS (each part's sign-off target runs it first) |
+| `make eco1-ring-checks eco2-ring-checks g130s-eco1-ring-checks` | scripts/ring_change.py and scripts/wide_space.drc on a part's changed layout (part of its sign-off target) |
+| `make ring-checks-bad-input ring-pictures` | the ring checks on their bad inputs; the close-up pictures of the ring corner |
+| `make wide-space WIDE_SPACE_GDS=FILE WIDE_SPACE_OUT=DIR` | the wide-line space rules on any GDS (`WIDE_SPACE_RULES=TM2.bR` for one rule) |
 | `make extra-rules strict-antenna` | the kit's extra DRC rules and the strict antenna deck on the GDS of `RELEASE` (1.0 to 1.3, 1.4-117 or 1.4-130), outside `make signoff` for their run time (about an hour each) |
 | `make views` | GDS, LEF, Liberty and SPEF per corner, netlist, SDC, chain definition of release 1.0; `RELEASE=1.1` gives release 1.1's in build/views_eco1, `RELEASE=1.2` the grade's in build/views_130, `RELEASE=1.3` release 1.3's with the spare list in build/views_130s, `RELEASE=1.4` both release 1.4 parts' in build/views_eco2 and build/views_g130s_eco1 |
 | `make own-checks` | after a sign-off run: shift, capture and reset simulations, clock, hold, floorplan, IR, wire-layer, output hold and clock gating figures on the routed chip |
