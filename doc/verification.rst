@@ -441,9 +441,12 @@ its three layouts (release 1.1 and both release 1.4 parts), ``make
 The sign-off then runs whole on the changed DEF and GDS, and the own
 checks (shift and reset simulations, clocks, hold, floorplan, IR, output
 hold, wire layers, SRAM clock and spare reports) read the changed
-database. The timing report, the equivalence of the final netlist and the
-crosstalk trial read the released database, whose netlist, placement and
-signal wiring ``ring_change.py`` shows to be the same.
+database. The timing report, the equivalence of the final netlist, the
+clock gating count and the crosstalk trial read the released netlist or
+database, whose netlist, placement and signal wiring ``ring_change.py``
+shows to be the same. Run r35 ran all of these on the three layouts, the
+crosstalk trial on release 1.1's alone, and the kit's extra rules in runs
+of their own.
 
 Bad inputs (``make ring-checks-bad-input``): ``ring_change.py`` fails the
 released DEF against itself, the changed DEF with one cell moved, and with
