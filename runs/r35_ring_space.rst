@@ -108,6 +108,21 @@ whole sign-off. Coverage of both release 1.4 parts is 100% of lines
 (1,424) and 99.6% of branches (679 of 682); r33's 99.9% and 99.4% were
 with the bench before r34 added ``restart_stop``.
 
+Extra rules
+-----------
+
+``make extra-rules RELEASE=1.4-117`` and ``RELEASE=1.4-130`` side by side
+at commit aab11cb, on the GDS after the ring space ECO (sign-off ``drc``
+with ``extra_rules = true``)::
+
+   PASS  drc          3 of 3 items passed, 3272 s     (117.5 MHz part, 863 KLayout rules)
+   PASS  drc          3 of 3 items passed, 3154 s     (130 MHz part, 863 KLayout rules)
+
+``make extra-rules RELEASE=1.1`` after them, at commit 24a0eb1, on release
+1.1's GDS after the ECO: ``PASS  drc  3 of 3 items passed, 3267 s`` (863
+KLayout rules). The strict antenna deck was not run: the ECO changes no
+signal net.
+
 Bad inputs
 ----------
 

@@ -70,7 +70,7 @@ sign-off figure that it records equals run r33's on the released layout.
 | cells | about 32,000 planned (locked ceiling 64,000) | 38,444 after synthesis, 36,644 logic cells without buffers and ties | sign-off size, r35 |
 | equivalence | final netlist equal to the repaired RTL, scan held off | equiv, rtl and our own proof pass | sign-off equiv, rtl; `make eco2-equivalence`, r35 |
 | wire layers | Metal1 to Metal5 | 51,191 signal nets, Metal1 to Metal5 | scripts/check_wire_layers.py, r35 |
-| DRC, LVS, density | clean | pass | sign-off drc, lvs, r35 |
+| DRC, LVS, density | clean | pass; the kit's extra rules pass too (863 rules, 3,272 s) | sign-off drc, lvs, r35; `make extra-rules RELEASE=1.4-117`, r35 |
 | space beside wide lines | the kit's TM2.bR, M1.e, M1.f, Mn.e, Mn.f | no marker in 11 rules (released layout: 2 TM2.bR gaps) | scripts/wide_space.drc, r35 |
 | ring space ECO | only supply wiring on the two top metals changed | 98 VDD shapes replaced, every other section and net equal | scripts/ring_change.py, r35 |
 
@@ -116,8 +116,10 @@ Open items:
 * Release 1.4's twelve bench runs take 54 to 86 s, over the 40 s that the
   sign-off asks for. `carrier_lock` needs 40 chips of 200 frames, about
   14 s of it.
-* The kit's extra rules and the strict antenna deck have not been run on
-  the layouts after the ring space ECO, nor on release 1.4's.
+* The strict antenna deck has not been run on release 1.4's layouts. The
+  kit's extra rules passed on both release 1.4 parts and on release 1.1
+  after the ring space ECO (r35, `make extra-rules RELEASE=1.4-117`,
+  `1.4-130` and `1.1`).
 * The release 1.4 review's case C3 (an overrun that renews the candidate
   mid-sweep) has no test, since the cycle budgets leave no overrun in the
   specified workload, and it could not decide the gain at the first
@@ -260,7 +262,7 @@ pictures are of the released DEF (run r33).
 | equivalence | final netlist equal to the repaired RTL, scan held off | equiv, rtl and our own proof pass | sign-off equiv, rtl; `make g130s-eco1-equivalence`, r35 |
 | outline and pins | release 1.3's | ports, pins, pin order and outline unchanged | sign-off frozen, r35 |
 | wire layers | Metal1 to Metal5 | 51,704 signal nets, Metal1 to Metal5 | scripts/check_wire_layers.py, r35 |
-| DRC, LVS | clean | pass | sign-off drc, lvs, r35 |
+| DRC, LVS | clean | pass; the kit's extra rules pass too (863 rules, 3,154 s) | sign-off drc, lvs, r35; `make extra-rules RELEASE=1.4-130`, r35 |
 | space beside wide lines | the kit's TM2.bR, M1.e, M1.f, Mn.e, Mn.f | no marker in 11 rules (released layout: 2 TM2.bR gaps) | scripts/wide_space.drc, r35 |
 
 | run | result |
@@ -428,8 +430,9 @@ signed off the changed layout: SIGNOFF OPEN, 30 passed, open on
 to r18's. Every own check passed with r18's figures but the IR drop on
 VDD: 3.93 mV in shift and 5.55 mV in func (3.92 and 5.54 mV on the
 released layout). The
-kit's extra rules and the strict antenna deck (r21) ran on the released
-GDS and were not run again on the changed one.
+kit's extra rules pass on the changed GDS too (863 rules, r35, `make
+extra-rules RELEASE=1.1`); the strict antenna deck ran on the released GDS
+(r21) and not again, since the ECO changes no signal net.
 
 | target | specification | measured (release 1.1) | source |
 |---|---|---|---|
